@@ -1,0 +1,480 @@
+Maar-DCE specification
+======================
+
+Maar-DCE rebuilds independent chunks of up to 4 KB from a compressed stream.
+Chunks enter on a 128-bit AXI4-Stream, wait in a staging buffer, are decoded by
+four shared canonical-Huffman decoders, and are rebuilt by copy units in four
+identical slices. Each finished chunk is written to memory as one AXI4 burst on
+a 256-bit write port, and a 64-bit status record is sent for it. Configuration
+is on a 32-bit AHB-Lite port on its own clock.
+
+The engine is built in ASAP7 for 850 MHz at the slow corner. The top level is
+``dce_top``. The slice, ``dce_slice``, is the one hardened partition, placed
+four times as ``u_slice0`` to ``u_slice3``. Ports and registers are listed in
+:doc:`interface`. The floorplan is in :doc:`floorplan`, and integration rules
+in :doc:`integration`.
+
+Chunk format
+------------
+
+A chunk is one AXI4-Stream packet of 128-bit beats, with ``tlast`` on its last
+beat. Beat ``b`` of a packet is stored in staging word ``base + b/2``, in bits
+127:0 for an even ``b`` and 255:128 for an odd one. Every section starts on a
+beat boundary.
+
+.. list-table:: Beats of a chunk
+   :header-rows: 1
+
+   * - Beat
+     - Contents
+   * - 0
+     - Header, see below
+   * - 1
+     - Destination address in bits 47:0. Bits 127:48 are ignored
+   * - 2 to 9
+     - Literal code lengths, 256 symbols of 4 bits
+   * - 10 to 17
+     - Token code lengths, 256 symbols of 4 bits
+   * - 18 on
+     - Literal stream (``lit_beats`` beats), token stream (``tok_beats``),
+       offset stream (``off_beats``)
+
+.. list-table:: Header (beat 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``tag``
+     - Returned in the status record
+   * - 28:16
+     - ``out_len``
+     - Output length in bytes, 1 to 4096
+   * - 44:32
+     - ``lit_count``
+     - Number of literal symbols
+   * - 60:48
+     - ``tok_count``
+     - Number of token symbols
+   * - 76:64
+     - ``match_count``
+     - Number of tokens whose match code is not 0
+   * - 88:80
+     - ``lit_beats``
+     - Length of the literal stream in beats
+   * - 104:96
+     - ``tok_beats``
+     - Length of the token stream in beats
+   * - 120:112
+     - ``off_beats``
+     - Length of the offset stream in beats
+
+All other header bits are ignored. The code length of symbol ``s`` of an
+alphabet lies in beat ``first + s/32``, bits ``4*(s%32)+3`` to ``4*(s%32)``.
+A length of 0 means that the symbol is unused.
+
+Huffman codes
+~~~~~~~~~~~~~
+
+Both alphabets use canonical codes of 1 to 15 bits, assigned as in DEFLATE:
+shorter codes first, and within one length in increasing symbol order. A
+coded stream is read as a bit sequence whose bit ``i`` is bit ``i % 128`` of
+the stream's beat ``i / 128``. A code is stored most significant bit first.
+
+A code-length table is oversubscribed when the sum of ``2^-len`` over its used
+symbols exceeds 1. An incomplete table is legal. A table with a single used
+symbol of length 1 is legal, and its other pattern of one bit matches no code.
+
+Tokens
+~~~~~~
+
+A token symbol holds a literal run in bits 7:4 (0 to 15) and a match code in
+bits 3:0. Match code 0 means no match. Codes 1 to 14 give match lengths 3 to
+16, and code 15 gives 17 plus a 12-bit extension (17 to 4112). Runs longer than
+15 literals are coded as several tokens, all but the last with match code 0.
+Output is produced in token order: the token's literals, then its match.
+
+Offsets
+~~~~~~~
+
+The offset stream holds 12-bit items, ten to a beat, item ``k`` of a beat in
+bits ``12k+11`` to ``12k``. Bits 127:120 of each beat are ignored. For each
+match, in token order, the stream holds its offset (1 to 4095), followed by its
+extension when the match code is 15. Unused items in the last beat are ignored.
+A match of offset ``d`` copies its bytes one at a time from ``d`` bytes back, so
+an offset smaller than the length repeats the last ``d`` bytes.
+
+Errors
+------
+
+A chunk with an error still completes with exactly one status record, and
+never stops or slows the engine beyond its own chunk. Nothing is written to
+memory for it. The fill and the copy never write outside the chunk's own tile,
+whatever its header says.
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 0
+     - ``OK``
+     - The chunk was written and its write response was OKAY
+   * - 1
+     - ``OVERSUB``
+     - A code-length table is oversubscribed
+   * - 2
+     - ``NOCODE``
+     - A bit pattern of a coded stream matches no code
+   * - 3
+     - ``OVERRUN``
+     - A coded stream is read past its beat count, or a match needs an item
+       beyond the end of the offset stream
+   * - 4
+     - ``BADOFFSET``
+     - An offset is 0 or larger than the number of bytes already output
+   * - 5
+     - ``OVERLEN``
+     - A literal run or a match would pass ``out_len``
+   * - 6
+     - ``COUNT``
+     - Counts disagree with the packet or the streams (see below)
+   * - 7
+     - ``ADDR``
+     - The destination address is not 4 KB aligned
+   * - 8
+     - ``TRUNC``
+     - The packet was longer than 288 beats and was cut
+   * - 9
+     - ``WRESP``
+     - The write response was SLVERR or DECERR
+
+``COUNT`` covers each of these cases:
+
+- ``out_len`` is 0 or above 4096;
+- ``2 * match_count + lit_count`` exceeds ``out_len``;
+- the packet length in beats is not ``18 + lit_beats + tok_beats + off_beats``;
+- the token stream ends after ``tok_count`` tokens with a different number of
+  matches than ``match_count``, or with runs that do not add up to
+  ``lit_count``;
+- a coded stream has 128 or more bits left after its last symbol;
+- the offset stream has 10 or more items left after the last match;
+- the output ends with literals left in the packed stream, or the trailing
+  literals run past the packed stream.
+
+``TRUNC``, ``COUNT`` found in the header and ``ADDR`` are checked by the
+dispatcher in that order, before decoding. Such a chunk goes to no decoder or
+slice. When a decoded chunk has more than one fault, which of their codes is
+reported is not specified. A chunk with one fault reports that fault's code.
+
+Engine operation
+----------------
+
+Stream input and staging
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``stream_in`` accepts one beat per cycle and packs two beats into one 256-bit
+staging word. Each chunk starts on a new word, so a chunk with an odd beat
+count leaves the upper half of its last word unused and never waits for the
+next chunk. A packet longer than 288 beats is cut at beat 288: the beats after
+it are accepted and dropped up to ``tlast``, and the chunk completes with
+``TRUNC``.
+
+``staging`` is a circular buffer of 512 words in two 256x256 single-port SRAMs,
+even words in SRAM 0 and odd words in SRAM 1. Space is freed in arrival order,
+once the dispatcher, the decoder and the offset mover have read all of a
+chunk. ``s_axis_tready`` is low while fewer than two words are free.
+
+Dispatch
+~~~~~~~~
+
+The dispatcher takes complete packets in arrival order. It reads the header
+and address, checks them, and binds the chunk to a decoder that can take a new
+command and to a free tile. Tiles are taken round robin over the slices, so
+consecutive chunks go to different slices where tiles allow. The dispatcher
+sends the tile its command, and the decoder its command. Its offset mover then
+copies the chunk's offset stream, two queue words per beat, into the tile's
+offset queue. The mover serves the tiles with queued work in turn, one word a
+cycle, so a slow copy unit holds back only its own chunk.
+
+Decoders
+~~~~~~~~
+
+Each decoder has one length-finding loop for the literal stream and one for
+the token stream. Each loop compares the next 15 bits with the left-justified
+limit codes of every length and advances its bit pointer by the found length in
+the same cycle. The loop never advances by zero: a pattern below no limit
+stops the chunk with ``NOCODE``. The symbol lookup (slot index, table read,
+byte select) is pipelined behind the loop, with one table read per cycle, so a
+decoder emits at most one symbol per cycle. Token lookups take priority until
+the next match is known, so each match's run is known before its literals.
+
+The symbol table is a 64x64 two-port register file of 512 byte slots. Each
+chunk's two alphabets are written in canonical order as one block of slots, and
+the blocks of successive chunks follow each other around the table as a ring.
+The decoder builds the next chunk's table (histogram, limits, then one write
+per used symbol) while it still decodes the current chunk, and waits only when
+the two chunks together use more than 512 symbols.
+
+The decoder emits the tile's packed stream, at most two bytes per cycle:
+
+- each match becomes a 2-byte record (byte 0 is run bits 7:0, byte 1 is match
+  code in bits 7:4 and run bits 11:8), followed by the literals of its run;
+- the runs of tokens with match code 0 are added to the run of the next record;
+- the literals after the last match follow the last record.
+
+The packed stream is ``2 * match_count + lit_count`` bytes long. It is written
+into the chunk's own tile so that it ends at ``out_len``. A decoder that stops
+on an error ends its lane output there, and the slice then finds the packed
+stream short.
+
+Slice
+~~~~~
+
+A slice holds four tiles of 4 KB in eight 256x64 banks. Tile byte ``a`` of tile
+``t`` is word ``w = a/8``, byte ``a%8`` of the word, stored in bank ``w mod 8``
+at row ``{t, w/8}``. Four consecutive words therefore lie in four different
+banks. Each bank serves one access per cycle and has no write mask, so every
+write is a whole word.
+
+``fill_pack`` (one per decoder lane) packs a lane's bytes into words and writes
+them at the tile's packed-stream address, never at or past word
+``ceil(out_len/8)``. The first word of a packed stream that starts inside a
+word is written whole, and its lower bytes belong to the output, which has not
+reached them yet.
+
+A copy unit is bound to a commanded tile. It reads records and literals from
+the packed stream, offsets from the tile's queue, and writes the output from
+byte 0 upwards, a whole word at a time:
+
+1. Read a record. If ``match_count`` matches have been done, the rest of the
+   output up to ``out_len`` is literals instead.
+2. Copy the run's literals from the packed stream.
+3. Take the offset from the queue, and the extension for code 15.
+4. Copy the match from the output already written.
+
+Each match is at least 3 bytes and its record 2, so the output never overtakes
+the first unread packed byte. A copy unit keeps a 16-byte window: the word it is
+building and the last word it wrote. Offsets that reach into the window are
+served from it without a bank read. A source read that hits one of its own
+writes not yet done waits on a scoreboard of its pending writes.
+
+The bank crossbar connects the copy units, the fill packers and the drain to
+the eight banks. One scheduler grants a copy unit's source read together with
+the bank slot of its destination write, against a reservation table that looks
+six cycles ahead for every bank, so two grants can never book one write slot.
+Fill writes and drain reads take the remaining slots, and a request that has
+waited 8 cycles gets the next free slot of its bank.
+
+Each destination word is written at most 6 cycles after its last byte becomes
+available (from a granted bank read, the window or a packed-stream read).
+Overlapping matches wait on that write, so the bound sets their speed.
+
+A tile is complete when its copy has ended (at ``out_len``, or at an error),
+its lane has delivered the end of its packed stream, and its offset stream has
+ended. The slice then reports it with the first error it found. The top then
+drains it or releases it, and the tile is free again.
+
+Write engine and status
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The write engine takes completed tiles in the order in which the slices report
+them. For a tile without error it sends one AXI4 INCR burst of
+``ceil(out_len/32)`` beats of 32 bytes to the destination address, with every
+strobe set except above ``out_len`` in the last beat. It keeps up to four
+bursts outstanding and sends a status record after each write response. For a
+tile with an error it releases the tile and sends the status record at once.
+Status records therefore follow completion order, not arrival order: use the
+tag to match them to chunks.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Wrapper
+     - Use
+   * - ``fakeram7_256x256`` (single port)
+     - 2
+     - ``sram_sp_256x256``
+     - Staging buffer
+   * - ``fakeregfile_64x64`` (1 read, 1 write)
+     - 4
+     - ``sram_rf_64x64``
+     - Decoder symbol tables
+   * - ``fakeram_256x64`` (single port)
+     - 8 per slice
+     - ``sram_sp_256x64``
+     - Tile banks
+   * - ``fakeregfile_128x64`` (1 read, 1 write)
+     - 2 per slice
+     - ``sram_rf_128x64``
+     - Offset queues, two tiles each
+
+Read data appears in the cycle after the read is issued and is valid for that
+cycle only. Each wrapper gates its macro's clock in cycles without an access,
+and carries the memory BIST port, which takes the macro over while
+``bist_enable`` is high. The kit ships typical timing only for these macros,
+so they carry a 10% derate and every figure that depends on them is an
+estimate. The register files' Verilog models in the kit have the wrong ports,
+and the project's own models are in ``models/``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Contents
+   * - ``core_clk``
+     - 1.176 ns
+     - 10 ns
+     - Everything except the AHB slave and the TAP
+   * - ``fabric_clk``
+     - 2.0 ns
+     - 10 ns
+     - AHB-Lite slave and its registers
+   * - ``jtag_tck``
+     - 20 ns
+     - not used
+     - TAP
+
+The three clocks are asynchronous to each other. No clock is divided. Clock
+gates sit behind ``clock_gate``, a wrapper around the kit's integrated clock
+gate, whose test enable is ``scan_en``.
+
+Core domain resets
+~~~~~~~~~~~~~~~~~~
+
+The core domain has two reset inputs. Both are synchronized, assertion and
+release alike, by plain flip-flops, and the core logic uses synchronous reset.
+An asynchronous assertion would gain nothing with synchronous loads, and could
+be seen by some flip-flops one cycle before others.
+
+- ``core_por_n`` is the cold reset. It clears the whole core domain at once,
+  the write engine's AXI state included. It is required at power-up, after scan
+  shift, and whenever the stream source or the memory side of the write port
+  is reset.
+- ``core_rst_n`` is the warm reset, for the core alone. It drops every chunk in
+  flight, and chunks cut by it give no status record.
+
+A warm reset proceeds in order. When the synchronized ``core_rst_n`` falls,
+everything but the write engine's AXI side enters reset at once, and
+``s_axis_tready`` falls. A burst counts as started once its ``m_axi_awvalid``
+or its first ``m_axi_wvalid`` has been asserted. The write engine keeps every
+presented address and beat unchanged until it is accepted, completes every
+started burst with ``m_axi_wstrb`` at zero from the next beat on, completes a
+presented status record, and collects every outstanding write response. The
+whole core domain is held in reset until that is done and ``core_rst_n`` is
+high again, and then leaves reset in one cycle. ``s_axis_tready``,
+``m_axi_awvalid``, ``m_axi_wvalid`` and ``sts_valid`` are low while the logic
+behind them is in reset, apart from the completion of started transfers.
+
+After a reset, ``stream_in`` drops beats up to the next ``tlast`` if a packet
+was open when the reset came. Its packet-open flag and the write engine's
+counters are cleared only by the cold reset.
+
+Fabric and TAP resets
+~~~~~~~~~~~~~~~~~~~~~
+
+``fabric_rst_n`` is released synchronously to ``fabric_clk``, as AHB requires
+of HRESETn, and resets the AHB slave directly, so the slave captures an address
+phase in the first cycle after reset. A fabric reset alone returns the
+registers to their defaults while the core keeps its last configuration.
+``jtag_trst_n`` resets the TAP asynchronously.
+
+Crossings
+~~~~~~~~~
+
+Configuration reaches the core as held values qualified by a four-phase
+request and acknowledge, one channel per register or command group. The fabric
+side keeps a pending flag for each channel, set by a register write and
+cleared only by the acknowledge or a fabric reset. It raises its request once
+the core is out of reset, with the data held stable until the acknowledge. The
+core acts once on each rising request. A core reset clears the core end, and a
+pending channel is delivered after it. A fabric reset clears the fabric end
+and its pending flags, so a reset never creates a request. A command may be
+carried out twice when a core reset cuts its acknowledge, so every command is
+idempotent. After a core reset, the fabric side sends its configuration again.
+
+Core status crosses to the fabric clock and to ``jtag_tck`` through two-stage
+synchronizers of single bits, and counters through a snapshot taken on
+command.
+
+Modes
+~~~~~
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. Memory BIST runs at speed on
+``core_clk`` in ``func``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, the
+chains shift at 100 MHz, and ``test_mode`` bypasses the core reset
+synchronizers. A cold reset is required after scan before functional use.
+
+Test
+----
+
+Every flip-flop except the TAP and the reset and data synchronizers' first
+stages is on a scan chain, with the clock gates opened by ``scan_en``. Each
+slice has 8 chains. The top has chains of its own, with at most 700 flip-flops
+each and one for the fabric domain. Chains never cross clock domains and never
+end on the first stage of a synchronizer. The scan ports stand in the RTL, and
+the chains are stitched after placement.
+
+Memory BIST runs March C- over every macro. It starts only when the engine is
+idle: ``stream_in`` closes at the next packet boundary, every chunk finishes,
+and ``s_axis_tready`` stays low until BIST ends. The top controller tests the
+six top macros and starts the four slice controllers at the same time. After
+BIST the staging buffer and the tiles are empty, and traffic resumes.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+
+.. list-table:: TAP instructions
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Data register
+   * - 0001
+     - ``IDCODE``
+     - 32 bits, ``0x1DCE0001``. Selected after reset
+   * - 1000
+     - ``MBIST_START``
+     - 1-bit bypass. Update-IR starts memory BIST
+   * - 1001
+     - ``MBIST_STATUS``
+     - 3 bits: done (bit 0), fail (bit 1), busy (bit 2), captured in
+       Capture-DR
+   * - 1010
+     - ``MBIST_FAULT``
+     - 1-bit bypass. Starts memory BIST with one expected word of staging
+       SRAM 0 inverted, so the run must fail. This tests the comparators
+   * - 1111 and all others
+     - ``BYPASS``
+     - 1 bit
+
+The IDCODE's manufacturer field (bits 11:1) is zero and is set at chip
+integration.
+
+Configuration and counters
+--------------------------
+
+The core keeps three counters: chunks completed, chunks completed with an
+error, and bytes written. A snapshot command copies them into registers that
+the AHB side reads. A clear command zeroes them. When a clear and a completion
+meet in one core cycle, the clear wins. A snapshot and a clear in one write
+take the snapshot first.
+
+Reference model
+---------------
+
+``model/dce_model.py`` is the executable form of this specification. It
+encodes chunks, decodes them as the engine does, and gives each chunk's output
+bytes and status record. ``make cases`` regenerates the bench's cases in
+``tests/cases/`` from it.

@@ -1,0 +1,22 @@
+// Single-port SRAM model, 256 words of 256 bits
+module fakeram7_256x256 (
+  output reg  [255:0] rd_out,
+  input       [7:0]  addr_in,
+  input              we_in,
+  input       [255:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [255:0] mem [0:255];
+
+  // Read data of a write cycle is the old word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
