@@ -82,6 +82,11 @@ shorter codes first, and within one length in increasing symbol order. A
 coded stream is read as a bit sequence whose bit ``i`` is bit ``i % 128`` of
 the stream's beat ``i / 128``. A code is stored most significant bit first.
 
+Bits past the end of a stream read as 0 while the next code is found, and a
+code that ends past the stream's last bit is an overrun. The decoder decodes
+exactly ``tok_count`` tokens, and decodes literals only as the token runs
+consume them. Padding after a stream's last symbol is ignored.
+
 A code-length table is oversubscribed when the sum of ``2^-len`` over its used
 symbols exceeds 1. An incomplete table is legal. A table with a single used
 symbol of length 1 is legal, and its other pattern of one bit matches no code.
@@ -103,7 +108,8 @@ bits ``12k+11`` to ``12k``. Bits 127:120 of each beat are ignored. For each
 match, in token order, the stream holds its offset (1 to 4095), followed by its
 extension when the match code is 15. Unused items in the last beat are ignored.
 A match of offset ``d`` copies its bytes one at a time from ``d`` bytes back, so
-an offset smaller than the length repeats the last ``d`` bytes.
+an offset smaller than the length repeats the last ``d`` bytes. Since a match is at least 3 bytes, no
+offset above 4093 can be legal in a chunk of 4096 bytes.
 
 Errors
 ------
@@ -165,9 +171,13 @@ whatever its header says.
   literals run past the packed stream.
 
 ``TRUNC``, ``COUNT`` found in the header and ``ADDR`` are checked by the
-dispatcher in that order, before decoding. Such a chunk goes to no decoder or
+dispatcher in that order, before decoding. A packet of fewer than 18 beats
+gives ``COUNT``. Such a chunk goes to no decoder or
 slice. When a decoded chunk has more than one fault, which of their codes is
 reported is not specified. A chunk with one fault reports that fault's code.
+A chunk whose counts disagree can make the output overtake the unread packed
+stream. Its status is then ``COUNT`` or another nonzero code, and which one
+is not specified.
 
 Engine operation
 ----------------
