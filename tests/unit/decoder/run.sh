@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Decoder unit bench in Verilator
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${BUILD:-$root/build}/decoder
+cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# generate cases, own and from the reference model
+python3 "$root/tests/unit/decoder/gen_cases.py" --out "$out/cases" --seed "${SEED:-1}"
+python3 "$root/tests/unit/decoder/model_cases.py" --out "$out/model_cases" --seed "${SEED:-1}"
+
+# build the bench
+echo "run.sh: building the bench in $out/obj"
+verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+  --assert --top-module tb_huff_decoder -Mdir "$out/obj" -o tb_huff_decoder \
+  "$root"/rtl/decoder/huff_fifo.sv "$root"/rtl/decoder/huff_stream.sv \
+  "$root"/rtl/decoder/huff_table_build.sv "$root"/rtl/decoder/huff_packer.sv \
+  "$root"/rtl/decoder/huff_decoder.sv \
+  "$root"/rtl/common/clock_gate.sv "$root"/rtl/common/sram_rf_64x64.sv \
+  "$root"/models/fakeregfile_64x64.v "$cell_models" \
+  "$root"/tests/unit/decoder/tb_huff_decoder.sv > "$out/build.log" 2>&1 || {
+    tail -30 "$out/build.log"; exit 1; }
+
+# run every case
+failed=0
+while read -r case_file; do
+  name=$(basename "$case_file" .case)
+  if "$out/obj/tb_huff_decoder" +case="$case_file" +verilator+seed+"${SEED:-1}" +verilator+error+limit+100 > "$out/$name.log" 2>&1; then
+    echo "run.sh: pass $name"
+  else
+    echo "run.sh: FAIL $name (see $out/$name.log)"
+    failed=$((failed + 1))
+  fi
+done < <(cat "$out/cases/list" "$out/model_cases/list")
+
+if [ "$failed" -ne 0 ]; then
+  echo "run.sh: $failed cases failed"
+  exit 1
+fi
+echo "run.sh: all cases passed"
