@@ -1,0 +1,46 @@
+# Slice settings
+
+set design dce_slice
+set macro_masters {fakeram_256x64 fakeregfile_128x64}
+
+# core and die
+set core_width 172.8
+set core_height 108.0
+set core_margin {0.216 0.27}
+set site asap7sc7p5t
+
+# macro keep-out
+set macro_halo 1.0
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+set pin_layers {M5}
+
+# M6 left free for the top's buses, {bottom top} in um
+set reserved_m6_stripes {{12.0 30.0} {78.0 96.0}}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid: layer, width, spacing, pitch, offset
+# A first estimate. The current model of the peak run sets the final widths and pitches.
+set grid_rail_layers {M1 M2}
+set grid_straps {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 10.8 0.513}
+}
+set grid_pin_layer M6
+set grid_cut_pitch {}
+set grid_blocks {}
+set extra_layer_resistance {}
+
+# placement
+set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+
+# scan
+set scan_chains {{core_clk 0 8}}
+set scan_max_length 700
+set scan_skip {*stage1*}
