@@ -23,3 +23,19 @@ include tb/tb.mk
 # implementation flow and its tools
 include tools/tools.mk
 include flow/flow.mk
+
+# sign-off runs, each with its own output folder
+SIGNOFF := signoff run -j $(THREADS)
+
+.PHONY: signoff-bench signoff-early signoff ci
+signoff-bench:
+	$(SIGNOFF) signoff/dce_slice.toml --only lock,design,bench --out $(BUILD)/signoff/dce_slice.bench
+	$(SIGNOFF) signoff/dce_top.toml --only lock,design,bench --out $(BUILD)/signoff/dce_top.bench
+
+signoff-early: place-slice synth-top
+	$(SIGNOFF) signoff/dce_slice.toml --early $(BUILD)/dce_slice/place.def --out $(BUILD)/signoff/dce_slice.early
+	$(SIGNOFF) signoff/dce_top.toml --early $(BUILD)/dce_top/synth/synth.v --out $(BUILD)/signoff/dce_top.early
+
+# continuous integration
+ci:
+	scripts/ci_steps.sh

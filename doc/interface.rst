@@ -58,9 +58,9 @@ Clocks, resets and test
      - Scan shift enable and test mode, 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 44
-     - Scan chains: bits 31:0 are the slices' (``8*s`` to ``8*s+7`` for slice
-       ``s``), bits 43:32 the top's own, bit 32 the fabric domain's
+     - 73
+     - Scan chains: bits 47:0 are the slices' (``12*s`` to ``12*s+11`` for
+       slice ``s``), bits 72:48 the top's own, bit 48 the fabric domain's
 
 Compressed stream (AXI4-Stream slave, ``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,7 +340,7 @@ slice.
      - Synchronous reset from the top's reset controller, active low
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8
+     - 12
      - Scan chains
    * - ``scan_en``, ``test_mode``
      - in

@@ -431,9 +431,12 @@ Test
 ----
 
 Every flip-flop except the TAP and the reset and data synchronizers' first
-stages is on a scan chain, with the clock gates opened by ``scan_en``. Each
-slice has 8 chains. The top has chains of its own, with at most 700 flip-flops
-each and one for the fabric domain. Chains never cross clock domains and never
+stages is on a scan chain, with the clock gates opened by ``scan_en``. No
+chain holds more than 700 flip-flops. Each slice has 12 chains, since trial
+synthesis gave the slice about 6,900 flip-flops, more than the 8 chains of the
+first plan could hold. The top has 25 chains of its own for its 15,400 core
+and 150 fabric flip-flops: 24 for the core domain and one for the fabric
+domain. Chains never cross clock domains and never
 end on the first stage of a synchronizer. The scan ports stand in the RTL, and
 the chains are stitched after placement.
 

@@ -1,0 +1,47 @@
+# Slice partition: implementation settings
+include = "signoff/dce_slice.limits.toml"
+design = "designs/dce_slice.json"
+
+[files]
+synth = "build/dce_slice/synth/synth.v"
+def = "build/dce_slice/final.def"
+gds = "build/dce_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dce_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dce_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# Budgets of the slice's ports: it owns a quarter of the period on each side
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.882]
+output_ns = [0.0, 0.882]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement"
