@@ -1,13 +1,13 @@
 // Slice partition
 module dce_slice #(
-  parameter int COPY_UNITS = 4
+  parameter int COPY_UNITS = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
 
   // test
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
+  input  logic [11:0]  scan_in,
+  output logic [11:0]  scan_out,
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic         bist_start,
@@ -64,7 +64,7 @@ module dce_slice #(
   end
 
   // chains are stitched after placement
-  assign scan_out = 8'h00;
+  assign scan_out = '0;
 
   // input registers
   logic         bist_start_q;
