@@ -31,7 +31,7 @@ contents, not their dates.
    * - ``abstract-slice``
      - ``build/dce_slice/place.odb``
      - ``build/dce_slice/abstract/dce_slice.lef``, ``dce_slice_ss.lib``,
-       ``dce_slice_ff.lib``
+       ``dce_slice_ff.lib``, ``dce_slice_tt.lib``
    * - ``floorplan-top``
      - top netlist, constraints and the slice abstract
      - ``build/dce_top/floorplan.odb``, ``floorplan.def``
@@ -44,16 +44,20 @@ contents, not their dates.
    * - ``pictures``
      - both placed DEFs
      - ``build/dce_slice/place.png``, ``build/dce_top/place.png``
-   * - ``check-floorplan``
-     - both placed DEFs and the settings
+   * - ``check-floorplan-slice``, ``check-floorplan-top``
+     - the level's placed DEF and the settings
      - a list of checks, exit 1 on any miss
+   * - ``check-floorplan``
+     - both of the above
+     -
 
 Every stage runs on four threads. Logs and run times are written to
 ``build/LEVEL/logs``. The timing views of the slice are written one corner a
-session, SS and then FF, so that neither view takes the other corner's
-delays. They are written with ``TIMING_VIEWS`` set, so the constraints leave
-out the inputs' driving cell, which the model would otherwise count into
-every arc.
+session (SS, FF and TT), so that no view takes another corner's delays. The
+typical view is for power. They are written with ``TIMING_VIEWS`` set, so the
+constraints leave out the inputs' driving cell, which the model would
+otherwise count into every arc. Synthesize the top against the SS view with
+``make synth-top TOP_SLICE_VIEW=build/dce_slice/abstract/dce_slice_ss.lib``.
 
 Slice
 -----
@@ -61,46 +65,67 @@ Slice
 Size
 ~~~~
 
-The slice core is sized from the planned cell area, the taps and the
-macros, at 52% utilization. Utilization counts standard cells, taps and
-macros over the core area.
+The slice core is sized from the synthesized netlist after the scan swap,
+the growth that placement adds, the taps and the macros, so that the placed
+slice lands at 52% utilization. Utilization counts standard cells, taps and
+macros over the core area. The first flow run, in the planned core of
+172.8 x 108.0 um, placed at 66% with a netlist of four copy units (run
+``place-1`` in ``runs/runs.rst``). The slice now has three copy units, and its areas below
+were measured on it.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - Standard cells after scan and repair (24,000 cells)
-     - 3,600
-   * - Taps and end caps (3,003 of 0.108 x 0.27 um)
-     - 88
+     - Source
+   * - Standard cells after the scan swap (31,266 cells, 7,041 scan flops)
+     - 5,103
+     - floorplan of ``place-2``
+   * - Growth in placement, 4%
+     - 204
+     - ``place-1``: 5,736 to 5,961 um2 from global placement to the
+       legalized slice (3.9%)
+   * - Taps and end caps (3,247 of 0.108 x 0.27 um)
+     - 95
+     - floorplan of ``place-2``
    * - Eight ``fakeram_256x64`` of 16.72 x 42.0 um
      - 5,618
+     -
    * - Two ``fakeregfile_128x64`` of 8.36 x 33.6 um
      - 562
+     -
    * - Sum
-     - 9,868
+     - 11,582
+     -
    * - Core at 52%
-     - 18,976
+     - 22,273
+     -
 
-At 1.6:1 that core is 174.2 x 108.9 um. The height is rounded to two bank
-rows (2 x 42 um) and a 24 um crossbar stripe, which gives 108.0 um, and the
-width to 172.8 um. The core is then 3,200 sites by 400 rows (18,662 um2,
-52.9% at the planned cell area). A margin of 0.216 um at the sides and
-0.27 um at top and bottom keeps the edge rails inside the die, so the die is
-173.232 x 108.54 um.
+At 1.6:1 that core is 188.8 x 118.0 um. It is rounded to 437 rows (117.99 um)
+and 3,496 sites (188.784 um), 22,275 um2. A margin of 0.216 um at the sides
+and 0.27 um at top and bottom keeps the edge rails inside the die, so the die
+is 189.216 x 118.53 um. Run ``place-3`` placed the slice at 52.0%.
+
+The clock tree, hold buffers and timing repair add more after placement.
+ASAP7 blocks of this size grow by 8 to 24% in cell area from the scan netlist
+to routing, the more the further they miss timing. At 24% the
+cells take 6,328 um2, which puts the routed slice at 56.6% of its core and
+the cells at 48% of the 13,081 um2 that the macros, their halos and the taps
+leave free. The first run's slice globally routed without overflow at 59% of
+its free area, so the routed slice keeps room.
 
 Macros
 ~~~~~~
 
 The slice is drawn with its port edge to the south. The west half holds the
 eight banks in two rows of four, flush with the north and south edges of the
-core, with the crossbar stripe between the rows. A fakeram has all its pins
-on its west edge on M4, so the banks are paired: the west bank of each pair
-is placed MY and the east one R0, and both pins face one channel of 9.7 um
-between them. The two banks in the middle of a row stand back to back. The
-offset queues form the same kind of pair at the north-east corner of the
-core, with a 9.72 um channel. Macros are placed in R0, MX, MY or R180 only.
+core, with the crossbar stripe (34 um) between the rows. A fakeram has all
+its pins on its west edge on M4, so the banks are paired: the west bank of
+each pair is placed MY and the east one R0, and both pins face one channel
+of 13.7 um between them. The two banks in the middle of a row stand back to
+back. The offset queues form the same kind of pair at the north-east corner
+of the core, with a 9.72 um channel. Macros are placed in R0, MX, MY or R180 only.
 
 .. list-table::
    :header-rows: 1
@@ -136,9 +161,10 @@ meet near the centre of the engine.
 Layers and M6 stripes
 ~~~~~~~~~~~~~~~~~~~~~
 
-Signals route on M2 to M6. Two horizontal M6 blockage stripes, from 12 to
-30 um and from 78 to 96 um above the port edge, run over the full width of
-the slice above the two bank rows. Together they cover a third of the
+Signals route on M2 to M6. Two horizontal M6 blockage stripes, from 11.4 to
+31.1 um and from 87.4 to 107.1 um above the port edge, run over the full
+width of the slice above the two bank rows. Each is a sixth of the slice's
+height, centred on its bank row. Together they cover a third of the
 slice's height, and the crossbar stripe keeps its full M6. The stripes also
 hold the slice's own M6 straps out, so that they are empty in the slice and
 free in its abstract. The top routes its write and staging buses there.
@@ -179,10 +205,42 @@ Size
 ~~~~
 
 The four slices sit 2x2 around a horizontal band, each facing the band with
-its port edge. The band must hold the staging SRAMs, which are 84 um tall,
-with room for rows above and below them. With a 1.08 um core margin, the
-core is 357.8 x 312.7 um and the die 360 x 315 um (1.14:1). The slices take
-2 x 108.54 um of the core's height, which leaves 95.58 um for the band.
+its port edge. The die is two slices and the channel wide, and two slices and
+the band high, with a core margin of 1.08 um. The floorplan script computes
+it from the slice's abstract and the band height in the settings.
+
+The band holds the top's logic (four decoders of about 13,000 cells each and
+about 20,000 cells of dispatch, staging, stream input, write engine,
+registers, TAP and BIST) and six macros: two 33.25 x 84 um staging SRAMs and
+four 8.36 x 28 um table register files. Its height is set by the staging
+SRAMs, not by the logic. With their halos and about 5 um of rows and routes
+above and below them, it is 95.85 um (355 rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source
+   * - Top cells after the scan swap
+     - 10,767 um2
+     - floorplan of ``place-5``
+   * - Top cells after placement (7.4% more)
+     - 11,566 um2
+     - ``place-5``
+   * - Free area of the band and the channels
+     - 29,352 um2
+     - ``place-5``
+   * - Cells over the free area of the band
+     - 37.8%
+     - ``check-floorplan-top`` on ``place-5``
+   * - Die
+     - 390.69 x 335.07 um (1.17:1)
+     - ``place-5``
+
+At 24% growth the band is still under half full, well below the 60% that
+the checks allow. A taller band would make the engine squarer, but it would
+only lengthen the wires between the slices' ports and the decoders.
 
 .. list-table::
    :header-rows: 1
@@ -203,10 +261,10 @@ core is 357.8 x 312.7 um and the die 360 x 315 um (1.14:1). The slices take
      - south-east
      - R180
 
-The two slices of a row are 9.91 um apart. The slices' M5 pins are on the
+The two slices of a row are 9.912 um apart. The slices' M5 pins are on the
 48 nm track grid. A slice in R0 or MX keeps them on the top's tracks with its
 x on that grid, and one in MY or R180 with its x 24 nm off it, which sets the
-channel to 9.91 um rather than 10.
+channel to 9.912 um rather than 10.
 
 The band holds, from west to east, the stream input registers at the west
 edge, the two staging SRAMs (MY and R0, pins facing one 15 um channel), the
@@ -284,13 +342,19 @@ Scan
 
 The flip-flops of each scan domain are replaced by scan flip-flops after the
 floorplan (``DFFHQN`` by ``SDFH``, ``DFFLQN`` by ``SDFL``, same drive). The
-scan flip-flop has only QN, so every chain inverts at each stage. A first
-placement by wire length then places them, and the chains are stitched by
-location: the flip-flops of a domain are cut into strips of equal count from
-west to east, matched to the scan ports in the same order, and each strip is
-walked north on its west half and south on its east half, so that the chain
-starts and ends near the south edge. A scan output is driven from the end of
-its chain through a buffer. The timing-driven placement follows.
+scan flip-flop has only QN, so every chain inverts at each stage. The test
+enable (SE) of every clock gate is connected to ``scan_en`` in the same step,
+so that the gated flip-flops shift. Synthesis ties SE low on the gates it
+infers (``clockgate$N``), which are 1,161 of the slice's 1,173 gates and 1,660
+of the top's 1,670.
+
+A first placement by wire length then places the flip-flops, and the chains
+are stitched by location: the flip-flops of a domain are cut into strips of
+equal count from west to east, matched to the scan ports in the same order,
+and each strip is walked north on its west half and south on its east half,
+so that the chain starts and ends near the south edge. A scan output is
+driven from the end of its chain through a buffer. The timing-driven
+placement follows, and repair builds the buffer tree of ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -299,32 +363,100 @@ its chain through a buffer. The timing-driven placement follows.
      - Clock
      - Ports
      - Chains
+     - Flip-flops a chain
    * - ``dce_slice``
      - ``core_clk``
-     - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 8
+     - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - 12
+     - 586 to 587
    * - ``dce_top``
      - ``fabric_clk``
-     - ``scan_in[32]``, ``scan_out[32]``
+     - ``scan_in[48]``, ``scan_out[48]``
      - 1
+     - 140
    * - ``dce_top``
      - ``core_clk``
-     - ``scan_in[43:33]``, ``scan_out[43:33]``
-     - 11
+     - ``scan_in[72:49]``, ``scan_out[72:49]``
+     - 24
+     - 645 to 646
 
 No chain is longer than 700 flip-flops, and no chain crosses a clock
 domain. The first stages of the synchronizers, both stages of the reset
 synchronizers and the TAP's flip-flops on ``jtag_tck`` stay off the chains.
 They are found by name (``scan_skip`` in each level's settings) and by
-clock. The slices' chains reach ``scan_in[31:0]`` and ``scan_out[31:0]``
-through the slice instances' ports, as wired in the RTL. ``scan_en`` drives
-every scan flip-flop and gets its buffer tree from repair.
+clock. Slice ``s`` takes ``scan_in[12s+11:12s]`` and drives
+``scan_out[12s+11:12s]`` through its instance's ports, as wired in the RTL.
+
+Placement
+---------
+
+Placement is timing-driven and routability-driven, from the stitched first
+placement. Routability-driven placement gives cells more room where the
+global routes crowd, as they do in the slice's crossbar stripe and at the
+centre of the band. The settings are in each level's ``setup.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Slice
+     - Top
+   * - Target density
+     - 0.55
+     - 0.7
+   * - Longest net left unbuffered
+     - 180 um
+     - no limit
+
+The slice's cells need 0.40 of its free area. A density of 0.55 keeps the
+logic together and leaves a third of the local room for the clock tree,
+hold buffers and timing repair. The top's band needs only 0.39, but at 0.55
+each decoder spread over 145 um of it, and the loop of its table builder
+missed by 84 ps. At 0.7 the decoders stay compact, and global routing still
+ends without overflow (run ``place-5``).
+
+Repair buffers the slice's nets above 180 um, because a repeater on a shorter
+wire costs more delay at SS than the wire. At the top the same rule buffered
+705 nets with small buffers, and one of them added about 80 ps to the worst
+path (run ``place-3``). There the buffering of long nets is left to the
+timing-driven placement, which sizes its buffers for the paths they are on.
 
 Checks
 ------
 
-``make check-floorplan`` runs ``scripts/check_floorplan.py`` on both placed
-DEFs and the settings, and fails on any miss. It holds the placed layouts to
+The placement stage stops, and its make target fails, on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Found by
+   * - A macro that is unplaced, reaches outside the core, is off the
+       manufacturing grid or is in an orientation other than R0, MX, MY or
+       R180
+     - the stage's own check, right after the floorplan is loaded
+   * - A constraint whose object query matches nothing
+     - the stage reads the SDC and stops on every warning that an object
+       was not found
+   * - An illegal standard cell place
+     - ``check_placement``
+   * - An unconstrained endpoint or an unclocked register
+     - ``check_setup -verbose`` with ``-unconstrained_endpoints`` and
+       ``-no_clock``
+   * - A supply pin on no net of its kind, or a supply net in pieces
+     - the stage's own check of every supply pin, and ``check_power_grid``
+       on ``VDD`` and ``VSS``
+
+The timer also lists an endpoint as unconstrained when only a
+``set_max_delay`` from an unclocked port bounds it. At the top these are the
+first stages of the two reset synchronizers (``u_reset.u_por_sync`` and
+``u_reset.u_warm_sync``), which ``core_por_n`` and ``core_rst_n`` reach with
+the reset's bound and no input delay. Such an endpoint has a finite slack,
+so the stage names it in the log and goes on.
+
+``make check-floorplan-slice`` and ``make check-floorplan-top`` run
+``scripts/check_floorplan.py`` on the level's placed DEF and the settings,
+and fail on any miss. CI runs the slice's. It holds the placed layouts to
 these rules:
 
 .. list-table::
@@ -333,7 +465,8 @@ these rules:
    * - Check
      - Rule
    * - Utilization
-     - slice 47% to 57% (planned 52%)
+     - slice 49% to 55% (planned 52%), top band at most 60% of cells over
+       its free area
    * - Aspect ratio
      - slice core 1.44 to 1.76, top die 0.8 to 1.25
    * - Channels
@@ -353,7 +486,9 @@ these rules:
    * - M6 stripes
      - a third of the slice height, full width, over the bank rows
    * - Scan
-     - 8 chains (slice) or 12 (top), each from ``scan_in[n]`` to
+     - 12 chains (slice) or 25 (top), each from ``scan_in[n]`` to
        ``scan_out[n]``, at most 700 flip-flops, one clock each, no
-       synchronizer flip-flop, every scan flip-flop on a chain, one fabric
-       chain on bit 32, and the slices' chains reached through their ports
+       synchronizer flip-flop, every scan flip-flop on a chain, SE of every
+       scan flip-flop and clock gate on the ``scan_en`` tree, one fabric
+       chain on bit 48, and ``scan_in[47:0]`` and ``scan_out[47:0]`` reaching
+       the slices' scan ports

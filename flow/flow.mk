@@ -21,10 +21,11 @@ TOP := $(BUILD)/dce_top
 ABSTRACT := $(SLICE)/abstract
 
 .PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top place \
-	pictures check-floorplan
+	pictures check-floorplan check-floorplan-slice check-floorplan-top
 floorplan-slice: $(SLICE)/floorplan.odb
 place-slice: $(SLICE)/place.odb
-abstract-slice: $(ABSTRACT)/dce_slice.lef $(ABSTRACT)/dce_slice_ss.lib $(ABSTRACT)/dce_slice_ff.lib
+abstract-slice: $(ABSTRACT)/dce_slice.lef $(ABSTRACT)/dce_slice_ss.lib $(ABSTRACT)/dce_slice_ff.lib \
+	$(ABSTRACT)/dce_slice_tt.lib
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
 place: place-slice place-top
@@ -99,6 +100,10 @@ $(ABSTRACT)/dce_slice_ss.lib: $(ABSTRACT)/abstract.sum
 $(ABSTRACT)/dce_slice_ff.lib: $(ABSTRACT)/abstract.sum
 	$(call run_stage,$(ABSTRACT)/abstract_ff.log,$(slice_env) CORNER=FF TIMING_VIEWS=1,flow/scripts/abstract.tcl)
 
+# the typical view is for power
+$(ABSTRACT)/dce_slice_tt.lib: $(ABSTRACT)/abstract.sum
+	$(call run_stage,$(ABSTRACT)/abstract_tt.log,$(slice_env) CORNER=TT TIMING_VIEWS=1,flow/scripts/abstract.tcl)
+
 $(ABSTRACT)/dce_slice.lef: $(ABSTRACT)/dce_slice_ss.lib ;
 
 # top floorplan
@@ -140,7 +145,11 @@ $(TOP)/place.png: $(TOP)/place.def $(ABSTRACT)/dce_slice.lef flow/scripts/pictur
 	  $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl > $(TOP)/logs/picture.log
 
 # floorplan and scan targets held against the placed layouts
-check-floorplan: $(SLICE)/place.def $(TOP)/place.def
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice: $(SLICE)/place.def
 	$(PYTHON) scripts/check_floorplan.py --level slice --def $(SLICE)/place.def --flow flow
+
+check-floorplan-top: $(TOP)/place.def $(ABSTRACT)/dce_slice.lef
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP)/place.def --flow flow \
 	  --lef $(ABSTRACT)/dce_slice.lef

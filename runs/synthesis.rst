@@ -179,3 +179,44 @@ No slack here counts placement, routing or a clock tree, and hold was not
 judged. The top's slack at the slice pins rests on the black box's guessed
 times. The current RTL has not been placed yet, so its scanned netlist has
 not been proved.
+
+Top against the slice's timing view
+-----------------------------------
+
+Once the slice was placed in its new core (run ``place-3`` in
+``runs/runs.rst``), the top was synthesized again with
+``make synth-top TOP_SLICE_VIEW=build/dce_slice/abstract/dce_slice_ss.lib``.
+The slice's pins then have the times of its placed netlist rather than the
+black box's guess. The slice netlist was not synthesized again, since make
+found it up to date with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dce_top``
+     - Slice as a black box
+     - Slice by its SS view
+   * - Cells, all
+     - 60,895
+     - 60,101
+   * - Logic cells
+     - 60,783
+     - 59,995
+   * - Clock gates
+     - 1,584
+     - 1,670
+   * - SLVT share
+     - 6.5%
+     - 6.2%
+   * - Setup slack at SS, by the layout estimate
+     - -7 ps
+     - +2 ps
+   * - Setup slack at SS, ideal clocks and wires by fan-out
+     - -247.8 ps
+     - -349.1 ps
+
+The worst path by the layout estimate now runs from ``u_write.out_show`` to
+``m_axi_wstrb[5]`` (+1.7 ps), and the slices' scan outputs no longer limit
+it. The unbuffered worst path ends behind a net of fan-out 15 in decoder 2's
+token stream, which placement buffers. Synthesis took 34 s. Equivalence was
+not run on this netlist.

@@ -326,8 +326,8 @@ def main():
         area += width * height
     utilization = 100.0 * area / (core_width * core_height)
     if args.level == "slice":
-        check("utilization", 47.0 <= utilization <= 57.0,
-              f"{utilization:.1f}% of a {core_width:.1f} x {core_height:.1f} um core (target 52%, 47 to 57)")
+        check("utilization", 49.0 <= utilization <= 55.0,
+              f"{utilization:.1f}% of a {core_width:.1f} x {core_height:.1f} um core (target 52%, 49 to 55)")
         aspect = core_width / core_height
         check("aspect ratio", 1.44 <= aspect <= 1.76, f"{aspect:.2f}:1 (target 1.6:1 within 10%)")
     else:
@@ -425,8 +425,26 @@ def main():
             for west, east in (("u_slice0", "u_slice1"), ("u_slice2", "u_slice3")):
                 gap = slices[east]["location"][0] - (slices[west]["location"][0] + width)
                 check(f"channel {west}-{east}", 0.0 < gap <= 10.0, f"{gap:.3f} um (at most 10)")
-            band = slices["u_slice0"]["location"][1] - (slices["u_slice2"]["location"][1] + height_slice)
-            print(f"INFO  band: {band:.2f} um high")
+            band_low = slices["u_slice2"]["location"][1] + height_slice
+            band_high = slices["u_slice0"]["location"][1]
+            band_area = (band_high - band_low) * core_width
+            taken = 0.0
+            cells = 0.0
+            for c in components.values():
+                if c["location"] is None or c["master"] == "dce_slice":
+                    continue
+                width, height_cell = macros.get(c["master"], {}).get("size", (0.0, 0.0))
+                y = c["location"][1]
+                if y + height_cell <= band_low or y >= band_high:
+                    continue
+                if macros.get(c["master"], {}).get("class") == "BLOCK":
+                    halo = c["halo"] or (0.0, 0.0, 0.0, 0.0)
+                    taken += (width + halo[0] + halo[2]) * (height_cell + halo[1] + halo[3])
+                else:
+                    cells += width * height_cell
+            band_utilization = 100.0 * cells / (band_area - taken)
+            check("band utilization", band_utilization <= 60.0,
+                  f"{band_high - band_low:.2f} um high, cells over free area {band_utilization:.1f}% (at most 60)")
         keepouts = [b for b in design["blockages"] if b["layer"] in ("M1", "M2", "M3", "M4", "M5")]
         check("slice keep-outs", len(keepouts) >= 20, f"{len(keepouts)} routing obstructions on M1 to M5 over the slices")
 
@@ -453,7 +471,7 @@ def main():
                 if any(fnmatch.fnmatchcase(unescape(flop), p) for p in settings["skip"]):
                     problems.append(f"chain {bit}: {unescape(flop)} is a synchronizer flop")
     expected_chains = sum(count for _, _, count in settings["chains"])
-    plan = 8 if args.level == "slice" else 12
+    plan = 12 if args.level == "slice" else 25
     check("scan chain count", len(chain_lengths) == expected_chains == plan,
           f"{len(chain_lengths)} chains stitched, {expected_chains} set, {plan} planned")
     longest = max(chain_lengths.values()) if chain_lengths else 0
@@ -462,17 +480,34 @@ def main():
     check("scan chain ends", not problems, f"{len(problems)} problems: {problems[:4] or 'none'}")
     loose = [n for n, c in components.items() if c["master"].startswith("SDF") and n not in flop_domain]
     check("scan flops on chains", not loose, f"{len(loose)} scan flops on no chain: {[unescape(n) for n in loose[:3]] or 'none'}")
+    for name, length in sorted(chain_lengths.items()):
+        print(f"INFO  chain {name}: {length} flops")
+
+    # scan_en reaches every scan flop and opens every clock gate
+    enable_port = next((n for n, conns in design["nets"].items() if ("PIN", "scan_en") in conns), None)
+    enable_nets = set(netlist.buffered(enable_port)) if enable_port else set()
+    scan_cells = [n for n, c in components.items() if c["master"].startswith(("SDF", "ICG"))]
+    closed = [unescape(n) for n in scan_cells if netlist.net_of.get((n, "SE")) not in enable_nets]
+    gates = sum(1 for n in scan_cells if components[n]["master"].startswith("ICG"))
+    check("scan enable", enable_port and not closed,
+          f"{len(scan_cells) - len(closed)} scan flops and clock gates ({gates} gates) on the scan_en tree; off it: {closed[:3] or 'none'}")
     if args.level == "top":
         fabric = [b for c, f, n in settings["chains"] if c == "fabric_clk" for b in range(f, f + n)]
-        check("fabric chain", fabric == [32], f"fabric_clk chains on bits {fabric} (plan: bit 32 alone)")
+        check("fabric chain", fabric == [48], f"fabric_clk chains on bits {fabric} (plan: bit 48 alone)")
         missing = []
         for s in range(4):
-            for k in range(8):
-                net = next((n for n, conns in design["nets"].items() if ("PIN", f"scan_in[{8 * s + k}]") in conns), None)
+            for k in range(12):
+                bit = 12 * s + k
+                net = next((n for n, conns in design["nets"].items() if ("PIN", f"scan_in[{bit}]") in conns), None)
                 reached = netlist.buffered(net) if net else []
                 if not any((f"u_slice{s}", f"scan_in[{k}]") in design["nets"][n] for n in reached):
-                    missing.append(f"scan_in[{8 * s + k}]")
-        check("slice chains", not missing, f"scan_in[31:0] reach the slices' scan inputs; missing: {missing[:4] or 'none'}")
+                    missing.append(f"scan_in[{bit}]")
+                net = netlist.net_of.get((f"u_slice{s}", f"scan_out[{k}]"))
+                reached = netlist.buffered(net) if net else []
+                if not any(("PIN", f"scan_out[{bit}]") in design["nets"][n] for n in reached):
+                    missing.append(f"scan_out[{bit}]")
+        check("slice chains", not missing,
+              f"scan_in and scan_out[47:0] reach the slices' scan ports; missing: {missing[:4] or 'none'}")
 
     if failures:
         print(f"FAILED: {len(failures)} checks: {', '.join(failures)}")

@@ -3,9 +3,9 @@
 set design dce_slice
 set macro_masters {fakeram_256x64 fakeregfile_128x64}
 
-# core and die
-set core_width 172.8
-set core_height 108.0
+# core and die, sized in the floorplan document
+set core_width 188.784
+set core_height 117.99
 set core_margin {0.216 0.27}
 set site asap7sc7p5t
 
@@ -18,7 +18,8 @@ set max_routing_layer M6
 set pin_layers {M5}
 
 # M6 left free for the top's buses, {bottom top} in um
-set reserved_m6_stripes {{12.0 30.0} {78.0 96.0}}
+# Each stripe is a sixth of the height, centred on a bank row.
+set reserved_m6_stripes {{11.4 31.1} {87.4 107.1}}
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -37,10 +38,17 @@ set grid_blocks {}
 set extra_layer_resistance {}
 
 # placement
-set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
+# The target density packs the logic tighter than the free area needs, and leaves a third
+# of the local room for the clock tree, hold buffers and timing repair.
+set place_density 0.55
+
+# Nets longer than this are buffered. Below about 175 um a repeater at SS costs more delay
+# than it saves on the wire.
+set max_wire_length 180
+
 # scan
-set scan_chains {{core_clk 0 8}}
+set scan_chains {{core_clk 0 12}}
 set scan_max_length 700
 set scan_skip {*stage1*}

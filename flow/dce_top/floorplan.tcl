@@ -1,10 +1,26 @@
 # Top floorplan
 
+# die: two slices and the channel wide, two slices and the band high
+set slice_master [[ord::get_db] findMaster dce_slice]
+set slice_width [expr {[$slice_master getWidth] / 1000.0}]
+set slice_height [expr {[$slice_master getHeight] / 1000.0}]
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $site]
+  if {$found ne "NULL"} {
+    set site_width [expr {[$found getWidth] / 1000.0}]
+  }
+}
+# The slices' x snaps to the 48 nm track grid, so the core keeps two tracks to spare.
+set core_width [expr {ceil((2 * $slice_width + $slice_channel + 0.096) / $site_width - 1e-6) * $site_width}]
+set core_height [expr {2 * $slice_height + $band_height}]
 lassign $core_margin margin_x margin_y
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
   -core_area "$margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]" \
   -site $site
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um"
 
 proc macros_of {master} {
   set found {}
@@ -19,6 +35,9 @@ proc macros_of {master} {
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
 
 proc place_fixed {inst x y orient} {
   place_macro -macro_name [$inst getName] -exact -location [list $x $y] -orientation $orient
@@ -28,10 +47,7 @@ proc place_fixed {inst x y orient} {
 # slices: every one faces the band with its port edge
 # The slice's M5 pins sit on the track grid, which a mirrored copy keeps only with x on an odd
 # half-pitch: R0 and MX take x on the 48 nm grid, MY and R180 24 nm off it.
-set slice_master [[ord::get_db] findMaster dce_slice]
-set slice_width [expr {[$slice_master getWidth] / 1000.0}]
-set slice_height [expr {[$slice_master getHeight] / 1000.0}]
-set west_x [snap_down [expr {($die_width - 2 * $slice_width - $slice_channel) / 2}] 0.048]
+set west_x [snap_up [expr {($die_width - 2 * $slice_width - $slice_channel) / 2}] 0.048]
 set east_x [expr {[snap_down [expr {$west_x + $slice_width + $slice_channel}] 0.048] + 0.024}]
 if {$east_x - $west_x - $slice_width > $slice_channel} {
   set east_x [expr {$east_x - 0.048}]

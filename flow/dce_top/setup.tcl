@@ -4,12 +4,13 @@ set design dce_top
 set macro_masters {fakeram7_256x256 fakeregfile_64x64}
 
 # core and die
-set die_width 360.0
-set die_height 315.0
+# The die follows from the slices, the channel between them and the band, which the
+# staging SRAMs (84 um) set.
+set band_height 95.85
 set core_margin {1.08 1.08}
 set site asap7sc7p5t
 
-# slices, 2x2 around the band, which takes the rest of the core's height
+# slices, 2x2 around the band
 set slice_channel 9.96
 
 # the M6 stripes that the slice leaves free, {bottom top} from its port edge
@@ -48,12 +49,19 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # placement
-set place_density 0.5
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
-# scan: the fabric domain on bit 32, the core on 33 to 43
+# The band needs only 0.39, but at 0.55 each decoder spread over 145 um of it and its table
+# builder loop missed by 84 ps. At 0.7 the decoders stay compact, and the routes still fit.
+set place_density 0.7
+
+# No net is buffered for its length alone. Repair then put weak buffers on 705 nets in the
+# band, one of them on the worst path, where timing-driven placement sizes its own.
+set max_wire_length 0
+
+# scan: the fabric domain on bit 48, the core on 49 to 72
 # The TAP on jtag_tck, the first stages of the synchronizers and both stages of the reset
 # synchronizers stay off the chains.
-set scan_chains {{fabric_clk 32 1} {core_clk 33 11}}
+set scan_chains {{fabric_clk 48 1} {core_clk 49 24}}
 set scan_max_length 700
 set scan_skip {*stage1* *u_por_sync.stage* *u_warm_sync.stage*}

@@ -105,6 +105,22 @@ proc scan_replace_flops {} {
     incr replaced
   }
   puts "scan: replaced $replaced flops, kept [llength $kept] off the chains"
+
+  # open every clock gate in shift
+  # Synthesis ties the test enable of the gates it infers low, so their flops would not shift.
+  set opened 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] ne $scan_enable} {
+      $test_enable disconnect
+      $test_enable connect $scan_enable
+      incr opened
+    }
+  }
+  puts "scan: connected the test enable of $opened clock gates to scan_en"
   foreach entry $kept {
     puts "scan:   kept $entry"
   }
