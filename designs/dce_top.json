@@ -101,6 +101,8 @@
   "macros": [
     "fakeram7_256x256",
     "fakeregfile_64x64",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
     "dce_slice"
   ],
   "platform": "asap7",

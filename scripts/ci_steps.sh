@@ -30,7 +30,7 @@ step model-selftest make -s model-test
 step slice-bench "${SIGNOFF[@]}" signoff/dce_slice.toml --only lock,design,bench --out build/signoff/dce_slice.ci
 step top-bench "${SIGNOFF[@]}" signoff/dce_top.toml --only lock,design,bench --out build/signoff/dce_top.ci
 step slice-place make -s place-slice THREADS="$THREADS"
-step slice-equiv make -s equiv-slice THREADS="$THREADS"
+step slice-equiv make -s equiv-slice EQUIV_SLICE_NETLIST=build/dce_slice/place.v THREADS="$THREADS"
 step slice-floorplan-check make -s check-floorplan-slice
 step slice-early "${SIGNOFF[@]}" signoff/dce_slice.toml --early build/dce_slice/place.def --out build/signoff/dce_slice.early
 step top-synth make -s synth-top THREADS="$THREADS"
