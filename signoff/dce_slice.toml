@@ -23,6 +23,15 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The top's memories, simulated in the bench around the slice
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 # Budgets of the slice's ports: it owns a quarter of the period on each side
 [[timing.port]]
 name = "*"

@@ -45,30 +45,92 @@ module dce_tb;
 
   // clocks
 
+  // Every model samples the ports a skew before the rising edge of its clock
+  // and drives them a skew after it, so that no port is read or moved in the
+  // time step of an edge. The skew is an eighth of the period.
   real core_period = 1.176;
   localparam real FABRIC_PERIOD = 2.0;
   localparam real TCK_PERIOD    = 20.0;
+  localparam real FABRIC_SKEW   = FABRIC_PERIOD / 8.0;
+  localparam real TCK_SKEW      = TCK_PERIOD / 8.0;
 
   logic core_clk   = 1'b0;
   logic fabric_clk = 1'b0;
   logic jtag_tck   = 1'b0;
 
-  initial begin
+  event core_smp;
+  event core_drv;
+  event fabric_smp;
+  event tck_smp;
+
+  function automatic realtime ps(input longint value);
+    return value / 1000.0;
+  endfunction
+
+  // Place each rising edge at its exact time in whole picoseconds, so that a
+  // period finer than the time precision does not drift.
+  initial begin : core_clock
+    longint k;
+    longint rise;
+    longint next_rise;
+    longint skew;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.176;
-    #0.313;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    k = 0;
+    rise = 313;
+    forever begin
+      next_rise = 313 + longint'(real'(k + 1) * core_period * 1000.0);
+      skew = (next_rise - rise) / 8;
+      if (skew < 1)
+        skew = 1;
+      #(ps(rise - skew) - $realtime);
+      -> core_smp;
+      #(ps(skew));
+      core_clk = 1'b1;
+      #(ps(skew));
+      -> core_drv;
+      #(ps((next_rise - rise) / 2 - skew));
+      core_clk = 1'b0;
+      rise = next_rise;
+      k++;
+    end
   end
 
-  initial begin
-    #0.771;
-    forever #(FABRIC_PERIOD / 2.0) fabric_clk = ~fabric_clk;
+  initial begin : fabric_clock
+    #(0.771 - FABRIC_SKEW);
+    forever begin
+      -> fabric_smp;
+      #(FABRIC_SKEW);
+      fabric_clk = 1'b1;
+      #(FABRIC_PERIOD / 2.0);
+      fabric_clk = 1'b0;
+      #(FABRIC_PERIOD / 2.0 - FABRIC_SKEW);
+    end
   end
 
-  initial begin
-    #3.137;
-    forever #(TCK_PERIOD / 2.0) jtag_tck = ~jtag_tck;
+  initial begin : tck_clock
+    #(3.137 - TCK_SKEW);
+    forever begin
+      -> tck_smp;
+      #(TCK_SKEW);
+      jtag_tck = 1'b1;
+      #(TCK_PERIOD / 2.0);
+      jtag_tck = 1'b0;
+      #(TCK_PERIOD / 2.0 - TCK_SKEW);
+    end
   end
+
+  // step to the drive point after the next rising edge
+  task automatic fabric_step();
+    @(posedge fabric_clk);
+    #(FABRIC_SKEW);
+  endtask
+
+  // step to the drive point after the next falling edge of TCK
+  task automatic tck_step();
+    @(negedge jtag_tck);
+    #(TCK_SKEW);
+  endtask
 
   // design under test
 
@@ -81,8 +143,8 @@ module dce_tb;
   wire          jtag_tdo;
   logic         scan_en       = 1'b0;
   logic         test_mode     = 1'b0;
-  logic [43:0]  scan_in       = '0;
-  wire  [43:0]  scan_out;
+  logic [72:0]  scan_in       = '0;
+  wire  [72:0]  scan_out;
 
   logic         s_axis_tvalid = 1'b0;
   wire          s_axis_tready;
@@ -397,6 +459,8 @@ module dce_tb;
   // core-side bench state
 
   longint      cycle            = 0;
+  realtime     first_sample_time = 0.0;
+  realtime     last_sample_time  = 0.0;
   longint      last_progress    = 0;
   int          send_queue [$];
   int          cur_chunk        = -1;
@@ -548,10 +612,21 @@ module dce_tb;
     mem_data[key] = old;
   endfunction
 
-  // core-clock models and checkers, all in one block so that their order
-  // within a clock edge is fixed
+  // values for the core-side inputs, applied at the next drive point
+  logic         drv_tvalid   = 1'b0;
+  logic [127:0] drv_tdata    = '0;
+  logic         drv_tlast    = 1'b0;
+  logic         drv_awready  = 1'b0;
+  logic         drv_wready   = 1'b0;
+  logic         drv_bvalid   = 1'b0;
+  logic [1:0]   drv_bresp    = 2'b00;
+  logic         drv_sts_ready = 1'b0;
 
-  always @(posedge core_clk) begin : core_side
+  // core-clock models and checkers, all in one block so that their order
+  // within a cycle is fixed. The block samples before the rising edge and
+  // leaves its new input values for the drive point after it.
+
+  always @(core_smp) begin : core_side
     bit          beat_hs;
     bit          aw_hs;
     bit          w_hs;
@@ -566,6 +641,9 @@ module dce_tb;
     bit          may_zero;
 
     cycle++;
+    if (cycle == 1)
+      first_sample_time = $realtime;
+    last_sample_time = $realtime;
     beat_hs = s_axis_tvalid && s_axis_tready;
     aw_hs   = m_axi_awvalid && m_axi_awready;
     w_hs    = m_axi_wvalid && m_axi_wready;
@@ -639,12 +717,12 @@ module dce_tb;
       else
         present = ($urandom_range(99) >= gap_pct);
     end
-    s_axis_tvalid <= present;
+    drv_tvalid = present;
     if (present) begin
-      s_axis_tdata <= stream_mem[c_first[cur_chunk] + cur_beat][127:0];
-      s_axis_tlast <= stream_mem[c_first[cur_chunk] + cur_beat][128];
+      drv_tdata = stream_mem[c_first[cur_chunk] + cur_beat][127:0];
+      drv_tlast = stream_mem[c_first[cur_chunk] + cur_beat][128];
     end else begin
-      s_axis_tlast <= 1'b0;
+      drv_tlast = 1'b0;
     end
 
     // flush the write slave on a cold reset
@@ -799,19 +877,19 @@ module dce_tb;
 
     // drive the write slave
     if (cold_active) begin
-      m_axi_awready <= 1'b0;
-      m_axi_wready <= 1'b0;
-      m_axi_bvalid <= 1'b0;
+      drv_awready = 1'b0;
+      drv_wready = 1'b0;
+      drv_bvalid = 1'b0;
     end else begin
-      m_axi_awready <= !hold_aw && ($urandom_range(99) < awready_pct);
-      m_axi_wready <= !hold_w && ($urandom_range(99) < wready_pct);
+      drv_awready = !hold_aw && ($urandom_range(99) < awready_pct);
+      drv_wready = !hold_w && ($urandom_range(99) < wready_pct);
       if (m_axi_bvalid && !b_hs) begin
-        m_axi_bvalid <= 1'b1;
+        drv_bvalid = 1'b1;
       end else if (b_burst.size() > 0 && cycle >= b_ready_at[0] && checks_on && !hold_b) begin
-        m_axi_bvalid <= 1'b1;
-        m_axi_bresp <= response_for(burst_addr[b_burst[0]]);
+        drv_bvalid = 1'b1;
+        drv_bresp = response_for(burst_addr[b_burst[0]]);
       end else begin
-        m_axi_bvalid <= 1'b0;
+        drv_bvalid = 1'b0;
       end
     end
 
@@ -856,7 +934,7 @@ module dce_tb;
         last_progress = cycle;
       end
     end
-    sts_ready <= !hold_sts && !cold_active && ($urandom_range(99) < sts_ready_pct);
+    drv_sts_ready = !hold_sts && !cold_active && ($urandom_range(99) < sts_ready_pct);
 
     // sample for the next cycle
     prev_awvalid   = m_axi_awvalid;
@@ -883,6 +961,18 @@ module dce_tb;
     // end the warm reset once the port side is done
     if (warm_active && warm_released && w_burst >= warm_started && b_count >= warm_started && !sts_valid)
       warm_active = 1'b0;
+  end
+
+  // apply the core-side inputs after the edge
+  always @(core_drv) begin : core_drive
+    s_axis_tvalid = drv_tvalid;
+    s_axis_tdata  = drv_tdata;
+    s_axis_tlast  = drv_tlast;
+    m_axi_awready = drv_awready;
+    m_axi_wready  = drv_wready;
+    m_axi_bvalid  = drv_bvalid;
+    m_axi_bresp   = drv_bresp;
+    sts_ready     = drv_sts_ready;
   end
 
   // traffic control, called at falling edges of core_clk
@@ -963,23 +1053,32 @@ module dce_tb;
 
   // AHB-Lite master, zero-wait slave
 
-  task automatic ahb_transfer(input bit write, input logic [7:0] addr, input logic [2:0] size,
-                              input logic [31:0] wdata, output logic [31:0] rdata);
-    @(posedge fabric_clk);
-    ahb_hsel   <= 1'b1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr  <= addr;
-    ahb_hwrite <= write;
-    ahb_hsize  <= size;
-    @(posedge fabric_clk);
-    ahb_hsel   <= 1'b0;
-    ahb_htrans <= 2'b00;
-    ahb_hwrite <= 1'b0;
-    ahb_hwdata <= wdata;
-    @(posedge fabric_clk);
+  // sample the data phase before the edge that ends it
+  task automatic ahb_data_phase(input logic [7:0] addr, output logic [31:0] rdata);
+    @(fabric_smp);
     rdata = ahb_hrdata;
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
       fail($sformatf("AHB data phase at %h: hreadyout %b, hresp %b", addr, ahb_hreadyout, ahb_hresp));
+    @(posedge fabric_clk);
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [7:0] addr, input logic [2:0] size,
+                              input logic [31:0] wdata, output logic [31:0] rdata);
+    // address phase
+    fabric_step();
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = addr;
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+
+    // data phase
+    fabric_step();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = wdata;
+    ahb_data_phase(addr, rdata);
   endtask
 
   task automatic ahb_write(input logic [7:0] addr, input logic [31:0] data);
@@ -1043,11 +1142,12 @@ module dce_tb;
   realtime tap_capture_time;
 
   task automatic tap_cycle(input bit tms, input bit tdi, output bit tdo);
-    @(negedge jtag_tck);
+    tck_step();
     jtag_tms = tms;
     jtag_tdi = tdi;
-    @(posedge jtag_tck);
+    @(tck_smp);
     tdo = jtag_tdo;
+    @(posedge jtag_tck);
   endtask
 
   task automatic tap_move(input bit tms);
@@ -1102,9 +1202,9 @@ module dce_tb;
   // Release TRST between TCK edges and start an IDCODE scan on the very next
   // rising edge. A TAP that leaves reset late misses the first TMS step.
   task automatic tap_release_and_read(input string what);
-    @(negedge jtag_tck);
+    tck_step();
     jtag_tms = 1'b0;
-    #(TCK_PERIOD / 4.0);
+    #(TCK_PERIOD / 4.0 - TCK_SKEW);
     jtag_trst_n = 1'b1;
     @(posedge jtag_tck);
     tap_check_idcode(what);
@@ -1299,7 +1399,7 @@ module dce_tb;
       scan_en = 1'b1;
       repeat (100) begin
         @(negedge core_clk);
-        scan_in = {$urandom(), $urandom()};
+        scan_in = 73'({$urandom(), $urandom(), $urandom()});
       end
       @(negedge core_clk);
       scan_en = 1'b0;
@@ -1314,10 +1414,10 @@ module dce_tb;
       fail("port handshakes active in the cold reset");
     core_por_n = 1'b1;
     core_rst_n = 1'b1;
-    @(posedge fabric_clk);
-    fabric_rst_n <= 1'b1;
+    fabric_step();
+    fabric_rst_n = 1'b1;
     if (release_tap) begin
-      @(negedge jtag_tck);
+      tck_step();
       jtag_trst_n = 1'b1;
     end
     @(negedge core_clk);
@@ -1420,22 +1520,21 @@ module dce_tb;
   // first cycle after it
   task automatic fabric_reset_then(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                                    output logic [31:0] rdata);
-    @(posedge fabric_clk);
-    fabric_rst_n <= 1'b0;
-    repeat (6) @(posedge fabric_clk);
-    fabric_rst_n <= 1'b1;
-    ahb_hsel   <= 1'b1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr  <= addr;
-    ahb_hwrite <= write;
-    ahb_hsize  <= 3'd2;
-    @(posedge fabric_clk);
-    ahb_hsel   <= 1'b0;
-    ahb_htrans <= 2'b00;
-    ahb_hwrite <= 1'b0;
-    ahb_hwdata <= wdata;
-    @(posedge fabric_clk);
-    rdata = ahb_hrdata;
+    fabric_step();
+    fabric_rst_n = 1'b0;
+    repeat (6) fabric_step();
+    fabric_rst_n = 1'b1;
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = addr;
+    ahb_hwrite = write;
+    ahb_hsize  = 3'd2;
+    fabric_step();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = wdata;
+    ahb_data_phase(addr, rdata);
     $display("fabric reset at %0.1f ns, first access %s %h", $realtime, write ? "write" : "read", addr);
   endtask
 
@@ -1495,6 +1594,8 @@ module dce_tb;
     if (chunks_pending() != 0)
       fail($sformatf("%0d chunks without status (tags%s)", chunks_pending(), pending_tags()));
     check_memory();
+    $display("core clock: %0d cycles, average period %0.4f ns", cycle - 1,
+             (last_sample_time - first_sample_time) / real'(cycle - 1));
     $display("run: %0d beats in, %0d bursts (up to %0d outstanding), %0d status records, %0d chunks cut, codes 0..9: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
              beats_taken, aw_count, max_outstanding, status_count, cut_total, code_seen[0], code_seen[1], code_seen[2], code_seen[3],
              code_seen[4], code_seen[5], code_seen[6], code_seen[7], code_seen[8], code_seen[9]);
@@ -1586,11 +1687,62 @@ module dce_tb;
     $display("FIGURE peak_end_ns %0d", longint'(window_end));
   endtask
 
+  // Append a chunk whose token stream is empty while lit_count is 5. Its
+  // runs then cannot add up to lit_count, which is COUNT. With out_len equal
+  // to lit_count the output cannot overtake the packed stream, so no other
+  // code is allowed.
+  function automatic void add_empty_token_chunk();
+    int first;
+    int tag;
+    logic [127:0] header;
+    if (n_chunks >= MAX_CHUNKS)
+      return;
+    first = c_first[n_chunks - 1] + c_beats[n_chunks - 1];
+    if (first + 19 >= STREAM_DEPTH)
+      return;
+
+    // pick an unused tag
+    tag = 16'hE000;
+    while (tag_chunk.exists(tag))
+      tag++;
+
+    // build the header, address and empty code-length tables
+    header = '0;
+    header[15:0] = 16'(tag);
+    header[28:16] = 13'd5;
+    header[44:32] = 13'd5;
+    stream_mem[first] = {4'h0, header};
+    stream_mem[first + 1] = {4'h0, 80'h0, 48'h0000_7E00_0000};
+    for (int b = 2; b < 18; b++)
+      stream_mem[first + b] = {4'h0, 128'h0};
+    stream_mem[first + 17][128] = 1'b1;
+    stream_mem[first + 18] = {4'hF, 128'h0};
+
+    // record the chunk and its expected COUNT record
+    c_first[n_chunks] = first;
+    c_beats[n_chunks] = 18;
+    c_tag[n_chunks] = tag;
+    c_out_len[n_chunks] = 5;
+    c_lit_count[n_chunks] = 5;
+    c_tok_count[n_chunks] = 0;
+    c_match_count[n_chunks] = 0;
+    c_addr[n_chunks] = 48'h0000_7E00_0000;
+    c_status[n_chunks] = 64'(tag) | (64'd6 << 16);
+    c_data_beats[n_chunks] = 0;
+    c_line[n_chunks] = 0;
+    c_state[n_chunks] = ST_IDLE;
+    c_sends[n_chunks] = 0;
+    tag_chunk[tag] = n_chunks;
+    n_chunks++;
+    $display("case %s: chunk with an empty token stream added as tag %0d", case_name, tag);
+  endfunction
+
   task automatic run_errors();
     int good;
     load_case("errors");
     if (error_count != 0)
       return;
+    add_empty_token_chunk();
 
     // answer SLVERR to the first good chunk and DECERR to the second
     good = 0;
@@ -1608,9 +1760,20 @@ module dce_tb;
     end
     if (good < 2)
       fail("errors case needs two good chunks for the write response errors");
+
+    // hold back records, so that dispatcher errors wait for the status path
+    sts_ready_pct = 40;
     power_up(1'b1, 1'b0);
     write_ctrl(1'b1, 4'h0, 3'h0);
     queue_range(0, n_chunks - 1);
+
+    step("records held back for 2,000 cycles");
+    wait_statuses(8, 20000);
+    @(negedge core_clk);
+    hold_sts = 1'b1;
+    core_cycles(2000);
+    hold_sts = 1'b0;
+    last_progress = cycle;
     wait_traffic(20000);
     for (int code = 1; code <= 9; code++)
       if (code_seen[code] == 0)
@@ -1665,6 +1828,7 @@ module dce_tb;
   endtask
 
   task automatic run_core_reset();
+    int held_responses;
     load_case("sustained");
     if (error_count != 0)
       return;
@@ -1715,6 +1879,12 @@ module dce_tb;
       @(negedge core_clk);
     if (!sts_valid)
       fail("no status record to hold through the reset");
+
+    // let a second record queue behind the held one
+    held_responses = b_count;
+    for (int i = 0; i < 4000 && b_count <= held_responses; i++)
+      @(negedge core_clk);
+    $display("%0d write responses collected behind the held record", b_count - held_responses);
     wait_mid_packet(50000);
     warm_reset(20, 0, 1'b0);
     wait_traffic(20000);
@@ -1911,26 +2081,26 @@ module dce_tb;
     ahb_expect(REG_CTRL, 32'h0000_0190, "CTRL write with a size above a word");
 
     step("transfers that start nothing");
-    @(posedge fabric_clk);
-    ahb_hsel <= 1'b1;
-    ahb_htrans <= 2'b00;
-    ahb_haddr <= REG_CTRL;
-    ahb_hwrite <= 1'b1;
-    ahb_hsize <= 3'd2;
-    @(posedge fabric_clk);
-    ahb_hwdata <= 32'h0000_0FF1;
-    ahb_htrans <= 2'b01;
-    @(posedge fabric_clk);
-    ahb_hsel <= 1'b0;
-    ahb_htrans <= 2'b10;
-    @(posedge fabric_clk);
-    ahb_hsel <= 1'b1;
-    ahb_hready <= 1'b0;
-    @(posedge fabric_clk);
-    ahb_hsel <= 1'b0;
-    ahb_htrans <= 2'b00;
-    ahb_hwrite <= 1'b0;
-    ahb_hready <= 1'b1;
+    fabric_step();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b00;
+    ahb_haddr = REG_CTRL;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    fabric_step();
+    ahb_hwdata = 32'h0000_0FF1;
+    ahb_htrans = 2'b01;
+    fabric_step();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    fabric_step();
+    ahb_hsel = 1'b1;
+    ahb_hready = 1'b0;
+    fabric_step();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hready = 1'b1;
     @(posedge fabric_clk);
     ahb_expect(REG_CTRL, 32'h0000_0190, "CTRL after transfers that start nothing");
 
@@ -2017,6 +2187,12 @@ module dce_tb;
     ahb_read(REG_STATUS, value);
     if (!value[ST_CMD_BUSY])
       fail("CMD_BUSY low for a command written during the core reset");
+
+    // write the pending snapshot again
+    ahb_write(REG_CMD, 32'h1);
+    ahb_read(REG_STATUS, value);
+    if (!value[ST_CMD_BUSY])
+      fail("CMD_BUSY low after the command was written again");
     ahb_expect(REG_CHUNKS, 32'h0, "CHUNKS before the held snapshot");
     @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -2050,28 +2226,30 @@ module dce_tb;
     wait_traffic(20000);
 
     step("back-to-back transfers");
-    @(posedge fabric_clk);
-    ahb_hsel <= 1'b1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr <= REG_CTRL;
-    ahb_hwrite <= 1'b1;
-    ahb_hsize <= 3'd2;
-    @(posedge fabric_clk);
-    ahb_hwdata <= 32'h0000_0360;
-    ahb_haddr <= REG_ID;
-    ahb_hwrite <= 1'b0;
-    @(posedge fabric_clk);
-    ahb_haddr <= REG_CTRL;
-    @(posedge fabric_clk);
+    fabric_step();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_CTRL;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    fabric_step();
+    ahb_hwdata = 32'h0000_0360;
+    ahb_haddr = REG_ID;
+    ahb_hwrite = 1'b0;
+    fabric_step();
+    ahb_haddr = REG_CTRL;
+    @(fabric_smp);
     value = ahb_hrdata;
-    ahb_hsel <= 1'b0;
-    ahb_htrans <= 2'b00;
     if (value !== ID_VALUE)
       fail($sformatf("ID reads %h behind a write", value));
-    @(posedge fabric_clk);
+    fabric_step();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    @(fabric_smp);
     value = ahb_hrdata;
     if (value !== 32'h0000_0360)
       fail($sformatf("CTRL reads %h after back-to-back transfers, expected 00000360", value));
+    @(posedge fabric_clk);
     ahb_write(REG_CTRL, 32'h0000_0361);
   endtask
 
