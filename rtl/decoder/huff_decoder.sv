@@ -75,11 +75,10 @@ module huff_decoder (
   command_t    next_q;
   logic [8:0]  build_base;
   command_t    chunk_q;
-  logic [8:0]  next_start_q;
   logic [8:0]  ring_head_q;
   state_t      state_q;
   logic [3:0]  swap_length_q;
-  logic [9:0]  chunk_size_q;
+  logic [9:0]  free_slots_q;
   logic        chunk_oversub_q;
   logic        released_q;
 
@@ -88,14 +87,17 @@ module huff_decoder (
   logic        build_ready;
   logic        build_oversub;
   logic [9:0]  build_size;
+  logic [8:0]  build_first;
   logic [8:0]  build_end;
-  logic [9:0]  free_slots;
   logic        swap_valid;
   logic        swap_first;
   logic        swap_done;
+  logic        swap_next;
+  logic [8:0]  literal_from;
   logic [8:0]  literal_end;
+  logic [8:0]  literal_previous;
   logic [8:0]  token_end;
-  logic [8:0]  token_start;
+  logic [8:0]  token_previous;
 
   logic        running;
   logic        stream_run;
@@ -115,12 +117,8 @@ module huff_decoder (
       next_q.match_count <= cmd_match_count;
       next_q.slice       <= cmd_slice;
       next_q.tile        <= cmd_tile;
-      next_start_q       <= ring_head_q;
     end
   end
-
-  // let the next block use what the running chunk leaves of the ring
-  assign free_slots = state_q == EMPTY ? 10'd512 : 10'd512 - chunk_size_q;
 
   // staging read port
   logic [8:0]   chunk_base_q;
@@ -190,11 +188,12 @@ module huff_decoder (
     .start      (accept),
     .start_base (cmd_base),
     .block_start(ring_head_q),
-    .free_slots (free_slots),
+    .free_slots (free_slots_q),
     .idle       (build_idle),
     .ready      (build_ready),
     .oversub    (build_oversub),
     .size       (build_size),
+    .block_first(build_first),
     .block_end  (build_end),
     .rd_req     (build_req),
     .base       (build_base),
@@ -207,25 +206,32 @@ module huff_decoder (
     .tbl_waddr  (tbl_waddr),
     .tbl_wdata  (tbl_wdata),
     .tbl_wmask  (tbl_wmask),
-    .swap_done  (swap_done),
-    .swap_length(swap_length_q),
-    .literal_end(literal_end),
-    .token_end  (token_end),
-    .token_start(token_start)
+    .swap_step       (swap_valid),
+    .swap_next       (swap_next),
+    .swap_done       (swap_done),
+    .literal_end     (literal_end),
+    .literal_previous(literal_previous),
+    .token_end       (token_end),
+    .token_previous  (token_previous)
   );
+
+  // the literal block starts at offset 0 of the chunk's block
+  assign literal_from = swap_first ? 9'd0 : literal_previous;
 
   // chunk sequence: swap limits in, then decode
   assign swap_valid = state_q == SWAP;
   assign swap_first = swap_length_q == 4'd1;
   assign swap_done  = swap_valid && swap_length_q == 4'd15;
+  assign swap_next  = (state_q == EMPTY && build_ready) || (swap_valid && !swap_done);
   assign running    = state_q == RUN;
   assign stream_run = running && !chunk_oversub_q;
 
+  // let the next block use what the running chunk leaves of the ring
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q         <= EMPTY;
       swap_length_q   <= 4'd1;
-      chunk_size_q    <= '0;
+      free_slots_q    <= 10'd512;
       chunk_oversub_q <= 1'b0;
       ring_head_q     <= '0;
     end else begin
@@ -236,7 +242,7 @@ module huff_decoder (
             state_q         <= SWAP;
             chunk_q         <= next_q;
             chunk_base_q    <= build_base;
-            chunk_size_q    <= build_size;
+            free_slots_q    <= 10'd512 - build_size;
             chunk_oversub_q <= build_oversub;
             ring_head_q     <= build_end;
           end
@@ -250,7 +256,7 @@ module huff_decoder (
         RUN: begin
           if (stop) begin
             state_q      <= EMPTY;
-            chunk_size_q <= '0;
+            free_slots_q <= 10'd512;
           end
         end
         default: begin
@@ -295,8 +301,8 @@ module huff_decoder (
     .fetch_done (lit_fetch_done),
     .swap_valid (swap_valid),
     .swap_first (swap_first),
-    .swap_length(swap_length_q),
-    .swap_start (next_start_q),
+    .swap_origin(build_first),
+    .swap_from  (literal_from),
     .swap_end   (literal_end),
     .slot_valid (lit_slot_valid),
     .slot       (lit_slot),
@@ -324,8 +330,8 @@ module huff_decoder (
     .fetch_done (tok_fetch_done),
     .swap_valid (swap_valid),
     .swap_first (swap_first),
-    .swap_length(swap_length_q),
-    .swap_start (token_start),
+    .swap_origin(build_first),
+    .swap_from  (token_previous),
     .swap_end   (token_end),
     .slot_valid (tok_slot_valid),
     .slot       (tok_slot),
@@ -419,13 +425,15 @@ module huff_decoder (
     if (running) begin
       lane_data  <= emit_data;
       lane_bytes <= stop_code != OK ? 2'd0 : emit_bytes;
-      lane_slice <= chunk_q.slice;
-      lane_tile  <= chunk_q.tile;
       done_err   <= stop_code;
-      done_slice <= chunk_q.slice;
-      done_tile  <= chunk_q.tile;
     end
   end
+
+  // the next chunk is taken no earlier than the end of the cycle after the stop
+  assign lane_slice = chunk_q.slice;
+  assign lane_tile  = chunk_q.tile;
+  assign done_slice = chunk_q.slice;
+  assign done_tile  = chunk_q.tile;
 
   assign idle = build_idle && state_q == EMPTY && !lane_valid && !done_valid && !release_valid;
 

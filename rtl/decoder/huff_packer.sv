@@ -88,6 +88,9 @@ module huff_packer (
   logic [13:0] run_total_next;
   logic        count_bad;
   logic        start_empty;
+  logic        record_end;
+  logic [12:0] credit_run;
+  logic [12:0] credit_symbol;
 
   // issue one table read a cycle, literals only against known runs
   assign literals_flying = 3'(look_valid_q && look_literal_q) + 3'(symbol_valid_q && symbol_literal_q);
@@ -179,6 +182,12 @@ module huff_packer (
     end
   end
 
+  // credit the literals of each record as one sum, without waiting for the count check
+  // A count fault stops the chunk in the next cycle, before a literal credited here is emitted.
+  assign record_end    = token && (match_code != 0 || symbol_last_q);
+  assign credit_run    = record_end ? pending_run_q : 13'd0;
+  assign credit_symbol = record_end ? 13'(symbol_q[7:4]) : 13'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       run_q         <= 1'b0;
@@ -189,7 +198,7 @@ module huff_packer (
       err_count     <= 1'b0;
     end else begin
       run_q    <= 1'b1;
-      credit_q <= credit_q - take_literal + (record_push ? record_in.run : 13'd0);
+      credit_q <= credit_q + credit_run + credit_symbol - 13'(take_literal);
       if (token) begin
         pending_run_q <= match_code != 0 ? 13'd0 : token_run;
         matches_q     <= matches_next;

@@ -19,11 +19,11 @@ module huff_stream (
   input  logic [127:0] rd_data,
   output logic         fetch_done,
 
-  // table swap
+  // table swap, one length a step from 1 to 15
   input  logic         swap_valid,
   input  logic         swap_first,
-  input  logic [3:0]   swap_length,
-  input  logic [8:0]   swap_start,
+  input  logic [8:0]   swap_origin,
+  input  logic [8:0]   swap_from,
   input  logic [8:0]   swap_end,
 
   // slot index output
@@ -51,8 +51,10 @@ module huff_stream (
 
   // window
   logic [47:0]  window_q;
-  logic [48:0]  filled_q;
-  logic [12:0]  decoded_q;
+  logic [5:0]   filled_q;
+  logic         space_q;
+  logic         held_q;
+  logic [12:0]  symbols_left_q;
   logic         done_q;
 
   // stage 2
@@ -76,19 +78,23 @@ module huff_stream (
 
   logic         run_q;
   logic [127:0] reversed;
+
   // table swap
-  logic [8:0]  swap_previous_q;
-  logic [15:0] swap_code_q;
-  logic [8:0]  swap_from;
-  logic [15:0] swap_first_code;
-  logic [8:0]  swap_used;
-  logic [15:0] swap_limit;
+  logic [15:0]  swap_first_code;
+  logic [8:0]   swap_used;
+  logic [15:0]  swap_limit;
+  logic [8:0]   swap_base;
   logic         refill;
   logic [15:0]  piece;
   logic [47:0]  aligned;
   logic [47:0]  merged;
-  logic [48:0]  topped;
-  logic [48:0]  filled_next;
+  logic [5:0]   topped;
+  logic [5:0]   filled_next;
+  logic [6:0]   remainder;
+  logic [6:0]   over_whole;
+  logic [6:0]   over_space;
+  logic         held_next;
+  logic         space_next;
   logic         tail;
   logic         room;
   logic         can_decode;
@@ -106,18 +112,23 @@ module huff_stream (
   assign rd_half    = next_half_q;
   assign fetch_done = beats_left_q == 0;
 
+  // the read position needs no reset, as no read is made without run
   always_ff @(posedge clk) begin
-    if (!rst_n || !run) begin
+    if (!run) begin
       next_word_q  <= first_word;
       next_half_q  <= first_half;
       beats_left_q <= beats;
-      inflight_q   <= '0;
+    end else if (rd_gnt) begin
+      next_word_q  <= next_word_q + next_half_q;
+      next_half_q  <= !next_half_q;
+      beats_left_q <= beats_left_q - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run) begin
+      inflight_q <= '0;
     end else begin
-      if (rd_gnt) begin
-        next_word_q  <= next_word_q + next_half_q;
-        next_half_q  <= !next_half_q;
-        beats_left_q <= beats_left_q - 1'b1;
-      end
       inflight_q <= inflight_q + rd_gnt - rd_valid;
     end
   end
@@ -136,19 +147,13 @@ module huff_stream (
   end
 
   // take 16 bits into the window while it holds 32 or fewer
-  assign refill = buffered_q != 0 && filled_q[32:0] != '0;
+  assign refill = buffered_q != 0 && space_q;
   assign piece  = buffer_q[buffer_read_q][127 - 16 * piece_q -: 16];
 
-  // place them below the held bits; the fill level is one-hot to keep this off the loop
-  always_comb begin
-    aligned = '0;
-    for (int held = 0; held <= 32; held++) begin
-      aligned = aligned | ({48{filled_q[held]}} & ({piece, 32'b0} >> held));
-    end
-  end
-
-  assign merged = refill ? (window_q | aligned) : window_q;
-  assign topped = refill ? (filled_q << 16) : filled_q;
+  // place them below the held bits
+  assign aligned = {piece, 32'b0} >> filled_q;
+  assign merged  = refill ? (window_q | aligned) : window_q;
+  assign topped  = refill ? filled_q + 6'd16 : filled_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
@@ -178,10 +183,20 @@ module huff_stream (
     assign below[len] = {1'b0, window_q[47 -: len]} < limit_q;
     assign base[len]  = base_q;
 
-    always_ff @(posedge clk) begin
-      if (swap_valid && swap_length == len) begin
-        limit_q <= swap_limit[len:0];
-        base_q  <= swap_from - swap_first_code[8:0];
+    // shift limits and bases in from length 15, so that length 1 arrives last
+    if (len < 15) begin : g_shift
+      always_ff @(posedge clk) begin
+        if (swap_valid) begin
+          limit_q <= g_length[len+1].limit_q[len:0];
+          base_q  <= g_length[len+1].base_q;
+        end
+      end
+    end else begin : g_enter
+      always_ff @(posedge clk) begin
+        if (swap_valid) begin
+          limit_q <= swap_limit;
+          base_q  <= swap_base;
+        end
       end
     end
   end
@@ -189,10 +204,10 @@ module huff_stream (
   // decode when 15 bits are held or the whole stream tail is in the window
   assign tail       = beats_left_q == 0 && inflight_q == 0 && buffered_q == 0;
   assign room       = (slot_count + s2_valid_q) <= 3'd3;
-  assign can_decode = run && !done_q && room && (filled_q[48:15] != '0 || tail);
+  assign can_decode = run && !done_q && room && (held_q || tail);
   assign fire       = can_decode && below[15];
   assign nocode     = can_decode && !below[15];
-  assign last       = (decoded_q + 1'b1) == count;
+  assign last       = symbols_left_q == 13'd1;
 
   // pick the shortest length whose limit lies above the bits
   always_comb begin
@@ -204,33 +219,53 @@ module huff_stream (
 
   // select with AND-OR terms, as one_hot has at most one bit set
   always_comb begin
-    shifted     = fire ? '0 : merged;
-    filled_next = fire ? '0 : topped;
-    length      = '0;
+    shifted  = fire ? '0 : merged;
+    length   = '0;
     code_low = '0;
     base_sel = '0;
     for (int len = 1; len <= 15; len++) begin
-      shifted     = shifted     | ({48{fire && one_hot[len]}} & (merged << len));
-      filled_next = filled_next | ({49{fire && one_hot[len]}} & (topped >> len));
-      length   = length   | ({4{fire && one_hot[len]}} & 4'(len));
+      shifted  = shifted  | ({48{fire && one_hot[len]}} & (merged << len));
+      length   = length   | ({4{one_hot[len]}} & 4'(len));
       code_low = code_low | ({9{one_hot[len]}} & 9'(window_q[47:33] >> (15 - len)));
       base_sel = base_sel | ({9{one_hot[len]}} & base[len]);
     end
   end
 
-  // advance the window
+  // bits past the stream end read as 0, so the tail may decode more bits than it holds
+  // The fill follows the found length, and the decision to advance comes last.
+  assign remainder   = {1'b0, topped} - 7'(length);
+  assign filled_next = !fire ? topped : remainder[6] ? '0 : remainder[5:0];
+
+  // compare the fill with 15 and 32 before the length is known
+  assign over_whole = {1'b0, topped} - 7'd15;
+  assign over_space = {1'b0, topped} - 7'd32;
+
+  always_comb begin
+    held_next  = !over_whole[6];
+    space_next = over_space[6] || over_space == '0;
+    if (fire) begin
+      held_next  = !over_whole[6] && (over_whole[5:4] != 2'd0 || over_whole[3:0] >= length);
+      space_next = over_space[6] || (over_space[5:4] == 2'd0 && over_space[3:0] <= length);
+    end
+  end
+
+  // advance the window; flag space for 16 more bits and a whole code ahead of the loop
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
-      window_q  <= '0;
-      filled_q  <= 49'd1;
-      decoded_q <= '0;
-      done_q    <= count == 0;
+      window_q       <= '0;
+      filled_q       <= '0;
+      space_q        <= 1'b1;
+      held_q         <= 1'b0;
+      symbols_left_q <= count;
+      done_q         <= count == 0;
     end else begin
-      window_q  <= shifted;
-      filled_q  <= filled_next;
+      window_q <= shifted;
+      filled_q <= filled_next;
+      space_q  <= space_next;
+      held_q   <= held_next;
       if (fire) begin
-        decoded_q <= decoded_q + 1'b1;
-        done_q    <= last;
+        symbols_left_q <= symbols_left_q - 1'b1;
+        done_q         <= last;
       end
       if (nocode) begin
         done_q <= 1'b1;
@@ -304,24 +339,20 @@ module huff_stream (
   assign slot_overrun = slot_head[10];
   assign slot_nocode  = slot_head[11];
 
-  // rebuild limits and bases from the end slot of every length
-
-  assign swap_from       = swap_first ? swap_start : swap_previous_q;
-  assign swap_first_code = swap_first ? 16'd0 : swap_code_q;
+  // rebuild limits and bases from the end offset of every length
+  // The first code of a length is twice the limit of the length before, shifted in a step ago.
+  assign swap_first_code = swap_first ? 16'd0 : {g_length[15].limit_q[14:0], 1'b0};
   assign swap_used       = swap_end - swap_from;
   assign swap_limit      = swap_first_code + 16'(swap_used);
-
-  always_ff @(posedge clk) begin
-    if (swap_valid) begin
-      swap_previous_q <= swap_end;
-      swap_code_q     <= swap_limit << 1;
-    end
-  end
+  assign swap_base       = swap_origin + swap_from - swap_first_code[8:0];
 
   // the loop always advances and its limits rise with the length
   always_ff @(posedge clk) begin
     if (rst_n && run) begin
       assert (!fire || length != 0) else $error("huff_stream: decode advanced by zero bits");
+      assert (filled_q <= 6'd48) else $error("huff_stream: window overfilled");
+      assert (space_q == (filled_q <= 6'd32) && held_q == (filled_q >= 6'd15)) else $error("huff_stream: fill flags lost");
+      assert (!fire || tail || 6'(length) <= topped) else $error("huff_stream: decode past the held bits");
       if (can_decode) begin
         for (int len = 2; len <= 15; len++) begin
           assert (!below[len-1] || below[len]) else $error("huff_stream: limits not monotonic");

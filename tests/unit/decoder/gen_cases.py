@@ -435,6 +435,18 @@ def cases(outdir, seed):
                 rows.append(small_chunk(rng, 100 + i, rng.randrange(0, 400), rng.randrange(0, 80),
                                         rng.uniform(0.0, 2.0)))
         emit(f"random{k}", rows, grant=rng.choice([20, 33, 60, 100]), gap=rng.choice([0, 20, 70]))
+
+    # table ring with every read granted at once: fill writes wait for ring space
+    # while the next beat is already requested
+    rows = []
+    for i in range(5):
+        tokens, lits = make_content(rng, 120, 600, 5, 0.0)
+        rows.append(Chunk(tokens, lits, i % 4, 3 - i % 4, 140 + i))
+    emit("ringfast", rows, grant=100)
+
+    # small chunks back to back with every read granted at once, so that the table build sets the pace
+    rows = [small_chunk(rng, 150 + i, rng.randrange(20, 120), rng.randrange(0, 30), 1.0) for i in range(12)]
+    emit("buildfast", rows, grant=100)
     return made
 
 
