@@ -10,9 +10,19 @@ module bank_xbar #(
   input  logic [COPY_UNITS-1:0]            step_read,
   input  logic [COPY_UNITS-1:0][2:0]       step_read_bank,
   input  logic [COPY_UNITS-1:0][7:0]       step_read_row,
+  input  logic [COPY_UNITS-1:0]            step_read_pair,
+  input  logic [COPY_UNITS-1:0][7:0]       step_read_next_row,
+  input  logic [COPY_UNITS-1:0][7:0]       step_read_mask,
   input  logic [COPY_UNITS-1:0]            step_write,
   input  logic [COPY_UNITS-1:0][2:0]       step_write_bank,
+  input  logic [COPY_UNITS-1:0][7:0]       step_write_mask,
   output logic [COPY_UNITS-1:0]            step_grant,
+
+  // packed-stream reads of the copy units
+  input  logic [COPY_UNITS-1:0]            pack_valid,
+  input  logic [COPY_UNITS-1:0][2:0]       pack_bank,
+  input  logic [COPY_UNITS-1:0][7:0]       pack_row,
+  output logic [COPY_UNITS-1:0]            pack_grant,
 
   // copy unit writes, in the cycle before the booked slot
   input  logic [COPY_UNITS-1:0]            write_valid,
@@ -78,12 +88,21 @@ module bank_xbar #(
   end
 
   assign drain_mask  = drain_group ? 8'hF0 : 8'h0F;
-  assign drain_block = (drain_valid && drain_aged) ? drain_mask : 8'h00;
+  // an aged drain read stays asked for until granted
+  assign drain_block = drain_aged ? drain_mask : 8'h00;
   assign block       = fill_block | drain_block;
+
+  // Take the step's banks as registered masks, one or two neighbouring banks
+  // to read and at most one to write, to keep decoders off the grant.
+  logic [COPY_UNITS-1:0][7:0] read_mask;
+  logic [COPY_UNITS-1:0][7:0] write_mask;
+
+  assign read_mask  = step_read_mask;
+  assign write_mask = step_write_mask;
 
   // Grant copy steps in rotating order, a source read and its write slot
   // together. A step yields to every step of higher priority that could be
-  // granted and wants its read bank or its write slot, so that no grant waits
+  // granted and wants its read banks or its write slot, so that no grant waits
   // on another.
   logic [COPY_UNITS-1:0] eligible;
   logic [7:0]            read_taken;
@@ -92,8 +111,8 @@ module bank_xbar #(
   always_comb begin
     for (int u = 0; u < COPY_UNITS; u++) begin
       eligible[u] = step_valid[u] &&
-                    (!step_read[u] || !(booked[0][step_read_bank[u]] || block[step_read_bank[u]])) &&
-                    (!step_write[u] || !block[step_write_bank[u]]);
+                    (read_mask[u] & (booked[0] | block)) == 8'h00 &&
+                    (write_mask[u] & block) == 8'h00;
     end
   end
 
@@ -110,8 +129,8 @@ module bank_xbar #(
         end else begin
           ahead = v >= int'(priority_first) || v < u;
         end
-        clash = (step_read[u] && step_read[v] && step_read_bank[u] == step_read_bank[v]) ||
-                (step_write[u] && step_write[v] && step_write_bank[u] == step_write_bank[v]);
+        clash = (read_mask[u] & read_mask[v]) != 8'h00 ||
+                (write_mask[u] & write_mask[v]) != 8'h00;
         if (v != u && ahead && eligible[v] && clash) begin
           yield = 1'b1;
         end
@@ -124,11 +143,9 @@ module bank_xbar #(
     read_taken  = '0;
     write_taken = '0;
     for (int u = 0; u < COPY_UNITS; u++) begin
-      if (step_grant[u] && step_read[u]) begin
-        read_taken[step_read_bank[u]] = 1'b1;
-      end
-      if (step_grant[u] && step_write[u]) begin
-        write_taken[step_write_bank[u]] = 1'b1;
+      if (step_grant[u]) begin
+        read_taken  = read_taken | read_mask[u];
+        write_taken = write_taken | write_mask[u];
       end
     end
   end
@@ -142,8 +159,8 @@ module bank_xbar #(
   always_comb begin
     asked = '0;
     for (int u = 0; u < COPY_UNITS; u++) begin
-      if (step_valid[u] && step_read[u]) begin
-        asked[step_read_bank[u]] = 1'b1;
+      if (step_valid[u]) begin
+        asked = asked | read_mask[u];
       end
     end
   end
@@ -176,6 +193,36 @@ module bank_xbar #(
     end
   end
 
+  // Give packed-stream reads what the copy steps, the drain and the fill
+  // leave. They yield to every fill head that wants a write, granted or not,
+  // to stay beside the fill decision, and among themselves the lower unit wins.
+  logic [7:0] fill_want;
+  logic [7:0] pack_open;
+
+  always_comb begin
+    fill_want = '0;
+    for (int l = 0; l < 4; l++) begin
+      if (fill_valid[l] && fill_write[l]) begin
+        fill_want[fill_word[l][2:0]] = 1'b1;
+      end
+    end
+  end
+
+  assign pack_open = ~(used_drain | fill_want | block);
+
+  always_comb begin
+    for (int u = 0; u < COPY_UNITS; u++) begin
+      logic lower;
+      lower = 1'b0;
+      for (int v = 0; v < u; v++) begin
+        if (pack_valid[v] && pack_bank[v] == pack_bank[u]) begin
+          lower = 1'b1;
+        end
+      end
+      pack_grant[u] = pack_valid[u] && pack_open[pack_bank[u]] && !lower;
+    end
+  end
+
   // word taken by the fill port
   logic        fill_taken;
   logic [2:0]  fill_bank;
@@ -205,10 +252,12 @@ module bank_xbar #(
     end else begin
       for (int b = 0; b < 8; b++) begin
         logic        copy_write;
+        logic        pack_read;
         logic        fill_hit;
         logic [7:0]  address;
         logic [63:0] data;
         copy_write = 1'b0;
+        pack_read  = 1'b0;
         fill_hit   = 1'b0;
         address    = '0;
         data       = '0;
@@ -221,6 +270,13 @@ module bank_xbar #(
           if (step_grant[u] && step_read[u] && step_read_bank[u] == 3'(b)) begin
             address = address | step_read_row[u];
           end
+          if (step_grant[u] && step_read[u] && step_read_pair[u] && step_read_bank[u] + 3'd1 == 3'(b)) begin
+            address = address | step_read_next_row[u];
+          end
+          if (pack_grant[u] && pack_bank[u] == 3'(b)) begin
+            pack_read = 1'b1;
+            address   = address | pack_row[u];
+          end
         end
         if (drain_grant && drain_mask[b]) begin
           address = address | drain_row;
@@ -230,7 +286,7 @@ module bank_xbar #(
           address  = address | fill_row;
           data     = data | fill_word_data;
         end
-        bank_ce[b]    <= booked[0][b] || read_taken[b] || (drain_grant && drain_mask[b]) || fill_hit;
+        bank_ce[b]    <= booked[0][b] || read_taken[b] || pack_read || (drain_grant && drain_mask[b]) || fill_hit;
         bank_we[b]    <= copy_write || fill_hit;
         bank_addr[b]  <= address;
         bank_wdata[b] <= data;
@@ -260,6 +316,20 @@ module bank_xbar #(
     end
   end
 
+  // the masks match the banks they stand for
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int u = 0; u < COPY_UNITS; u++) begin
+        if (step_valid[u]) begin
+          read_mask_match: assert (read_mask[u] == (step_read[u] ? (8'(1) << step_read_bank[u]) |
+                                                   (step_read_pair[u] ? 8'(1) << (step_read_bank[u] + 3'd1) : 8'h00)
+                                                 : 8'h00));
+          write_mask_match: assert (write_mask[u] == (step_write[u] ? 8'(1) << step_write_bank[u] : 8'h00));
+        end
+      end
+    end
+  end
+
   // one access per bank and cycle, one writer per booked slot
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -276,7 +346,10 @@ module bank_xbar #(
           if (write_valid[u] && write_bank[u] == 3'(b)) begin
             writers = writers + 1;
           end
-          if (step_grant[u] && step_read[u] && step_read_bank[u] == 3'(b)) begin
+          if (step_grant[u] && read_mask[u][b]) begin
+            readers = readers + 1;
+          end
+          if (pack_grant[u] && pack_bank[u] == 3'(b)) begin
             readers = readers + 1;
           end
           if (step_grant[u] && step_write[u] && step_write_bank[u] == 3'(b)) begin

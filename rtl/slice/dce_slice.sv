@@ -6,8 +6,8 @@ module dce_slice #(
   input  logic         core_rst_n,
 
   // test
-  input  logic [11:0]  scan_in,
-  output logic [11:0]  scan_out,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out,
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic         bist_start,
@@ -371,10 +371,18 @@ module dce_slice #(
   logic [COPY_UNITS-1:0]        step_read;
   logic [COPY_UNITS-1:0][2:0]   step_read_bank;
   logic [COPY_UNITS-1:0][7:0]   step_read_row;
+  logic [COPY_UNITS-1:0]        step_read_pair;
+  logic [COPY_UNITS-1:0][7:0]   step_read_next_row;
+  logic [COPY_UNITS-1:0][7:0]   step_read_mask;
+  logic [COPY_UNITS-1:0][7:0]   step_write_mask;
   logic [COPY_UNITS-1:0]        step_write;
   logic [COPY_UNITS-1:0][2:0]   step_write_bank;
   logic [COPY_UNITS-1:0][7:0]   step_write_row;
   logic [COPY_UNITS-1:0]        step_grant;
+  logic [COPY_UNITS-1:0]        pack_valid;
+  logic [COPY_UNITS-1:0][2:0]   pack_bank;
+  logic [COPY_UNITS-1:0][7:0]   pack_row;
+  logic [COPY_UNITS-1:0]        pack_grant;
   logic [COPY_UNITS-1:0]        write_valid;
   logic [COPY_UNITS-1:0][2:0]   write_bank;
   logic [COPY_UNITS-1:0][7:0]   write_row;
@@ -400,13 +408,21 @@ module dce_slice #(
       .item            (item),
       .item_ended      (item_ended),
       .item_pop        (unit_pop[u]),
+      .pack_valid      (pack_valid[u]),
+      .pack_bank       (pack_bank[u]),
+      .pack_row        (pack_row[u]),
+      .pack_grant      (pack_grant[u]),
       .step_valid      (step_valid[u]),
       .step_read       (step_read[u]),
       .step_read_bank  (step_read_bank[u]),
       .step_read_row   (step_read_row[u]),
+      .step_read_pair  (step_read_pair[u]),
+      .step_read_next_row(step_read_next_row[u]),
+      .step_read_mask  (step_read_mask[u]),
       .step_write      (step_write[u]),
       .step_write_bank (step_write_bank[u]),
       .step_write_row  (step_write_row[u]),
+      .step_write_mask (step_write_mask[u]),
       .step_grant      (step_grant[u]),
       .write_valid     (write_valid[u]),
       .write_bank      (write_bank[u]),
@@ -463,9 +479,17 @@ module dce_slice #(
     .step_read      (step_read),
     .step_read_bank (step_read_bank),
     .step_read_row  (step_read_row),
+    .step_read_pair (step_read_pair),
+    .step_read_next_row(step_read_next_row),
+    .step_read_mask (step_read_mask),
     .step_write     (step_write),
     .step_write_bank(step_write_bank),
+    .step_write_mask(step_write_mask),
     .step_grant     (step_grant),
+    .pack_valid     (pack_valid),
+    .pack_bank      (pack_bank),
+    .pack_row       (pack_row),
+    .pack_grant     (pack_grant),
     .write_valid    (write_valid),
     .write_bank     (write_bank),
     .write_row      (write_row),

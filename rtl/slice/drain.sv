@@ -41,7 +41,11 @@ module drain (
   logic       s2_group;
   logic       s2_last;
 
-  assign read_valid = active && next_beat != beats && credits != 9'd0;
+  // keep the beat and credit tests as flags, off the crossbar's grant path
+  logic more_beats;
+  logic any_credit;
+
+  assign read_valid = active && more_beats && any_credit;
   assign read_group = next_beat[0];
   assign read_row   = {tile, next_beat[6:1]};
 
@@ -53,6 +57,8 @@ module drain (
     if (!rst_n) begin
       active     <= 1'b0;
       credits    <= '0;
+      more_beats <= 1'b0;
+      any_credit <= 1'b0;
       wait_count <= '0;
       read_aged  <= 1'b0;
       s1_valid   <= 1'b0;
@@ -64,6 +70,11 @@ module drain (
 
       // credits from the top
       credits <= credits + {8'd0, credit} - {8'd0, granted};
+      if (granted) begin
+        any_credit <= credits > 9'd1 || (credits == 9'd1 && credit);
+      end else begin
+        any_credit <= credits != 9'd0 || credit;
+      end
 
       // take a request, a release frees the tile at once
       if (req_valid) begin
@@ -78,8 +89,11 @@ module drain (
         end
       end
 
-      if (granted) begin
-        next_beat <= next_beat + 8'd1;
+      if (req_valid) begin
+        more_beats <= req_beats != 8'd0;
+      end else if (granted) begin
+        next_beat  <= next_beat + 8'd1;
+        more_beats <= next_beat + 8'd1 != beats;
       end
 
       // age of the waiting beat read
@@ -117,6 +131,14 @@ module drain (
       end else begin
         out_data <= {bank_rdata[3], bank_rdata[2], bank_rdata[1], bank_rdata[0]};
       end
+    end
+  end
+
+  // The crossbar blocks banks on the age alone, so an aged read must still
+  // be wanted.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      aged_valid: assert (!read_aged || read_valid);
     end
   end
 

@@ -251,6 +251,20 @@ def sample(rng, size):
     return bytes(text[:size])
 
 
+def case_sustained(first, count, lanes):
+    """Chunks of the engine's sustained case, text-like 4 KB chunks, through the model."""
+    packets = model.read_stream(os.path.join(ROOT, "tests", "cases", "sustained.stream.hex"))
+    jobs = []
+    for index in range(first, first + count):
+        job = job_from_chunk(packets[index], f"sustained_{index}")
+        if job.status != model.OK:
+            raise ValueError(f"{job.name}: status {job.status}")
+        job.tile = (index - first) % 4
+        job.lane = (index - first) % lanes
+        jobs.append(job)
+    return jobs
+
+
 def case_random(rng, count):
     jobs = []
     for index in range(count):
@@ -261,9 +275,28 @@ def case_random(rng, count):
 
 # Case files
 
-def write_case(path, jobs, credit_percent, lane_percent, two_percent, together):
+# how the bench holds the offsets back until the packed stream is complete
+OVERLAPPED = 1
+ALONE = 2
+
+
+class Pace:
+    """How the bench feeds a case, and the copy pace it demands."""
+
+    def __init__(self, credit, lane, two, together=False, fill_first=0, rate_floor=0, lag_ceiling=0):
+        self.credit = credit
+        self.lane = lane
+        self.two = two
+        self.together = together
+        self.fill_first = fill_first
+        self.rate_floor = rate_floor
+        self.lag_ceiling = lag_ceiling
+
+
+def write_case(path, jobs, pace):
     with open(path, "w") as handle:
-        handle.write(f"{credit_percent:x} {lane_percent:x} {two_percent:x} {int(together):x} {len(jobs):x}\n")
+        handle.write(f"{pace.credit:x} {pace.lane:x} {pace.two:x} {int(pace.together):x} {int(pace.fill_first):x} "
+                     f"{pace.rate_floor:x} {pace.lag_ceiling:x} {len(jobs):x}\n")
         for index, job in enumerate(jobs):
             tile = job.tile if job.tile is not None else index % 4
             lane = job.lane if job.lane is not None else index % 4
@@ -281,29 +314,42 @@ def main(argv=None):
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random", type=int, default=40)
+    parser.add_argument("--rate-floor", type=int, default=500,
+                        help="least copy rate after a complete fill, in hundredths of a byte per cycle")
+    parser.add_argument("--lag-ceiling", type=int, default=150,
+                        help="most cycles from the end of the fill to the completion at decoder pace")
     args = parser.parse_args(argv)
 
     os.makedirs(args.out, exist_ok=True)
     rng = random.Random(args.seed)
+    # The decoder pace of the sustained mix is about 1.14 packed bytes a
+    # cycle (1,310 bytes in 1,150 cycles): lanes busy 76% with half the
+    # transfers two bytes wide. In the engine a slice fills one or two tiles
+    # at a time; the crowded case fills three.
     cases = [
-        ("basic", case_basic(rng), 100, 100, 50, False),
-        ("offsets", case_offsets(rng), 100, 80, 50, False),
-        ("overlap", case_overlap(rng), 100, 100, 50, False),
-        ("single", case_single(rng), 100, 100, 100, True),
-        ("long4", case_long4(rng), 100, 100, 100, True),
-        ("clash", case_clash(rng), 100, 100, 100, True),
-        ("errors", case_errors(rng), 100, 70, 50, False),
-        ("sparse", case_random(rng, 8), 12, 60, 30, False),
-        ("random", case_random(rng, args.random), 60, 70, 40, False),
-        ("full_rate", case_random(rng, 12), 100, 100, 100, False),
+        ("basic", case_basic(rng), Pace(100, 100, 50)),
+        ("offsets", case_offsets(rng), Pace(100, 80, 50)),
+        ("overlap", case_overlap(rng), Pace(100, 100, 50)),
+        ("single", case_single(rng), Pace(100, 100, 100, together=True)),
+        ("long4", case_long4(rng), Pace(100, 100, 100, together=True)),
+        ("clash", case_clash(rng), Pace(100, 100, 100, together=True)),
+        ("errors", case_errors(rng), Pace(100, 70, 50)),
+        ("sparse", case_random(rng, 8), Pace(12, 60, 30)),
+        ("random", case_random(rng, args.random), Pace(60, 70, 40)),
+        ("full_rate", case_random(rng, 12), Pace(100, 100, 100)),
+        ("sustained_paced", case_sustained(0, 12, 2), Pace(100, 76, 50, lag_ceiling=args.lag_ceiling)),
+        ("sustained_crowded", case_sustained(36, 12, 3), Pace(100, 76, 50, lag_ceiling=args.lag_ceiling)),
+        ("sustained_alone", case_sustained(12, 12, 1), Pace(100, 100, 100, fill_first=ALONE,
+                                                            rate_floor=args.rate_floor)),
+        ("sustained_filled", case_sustained(24, 12, 1), Pace(100, 100, 100, fill_first=OVERLAPPED)),
     ]
     with open(os.path.join(args.out, "list"), "w") as listing:
-        for name, jobs, credit, lane, two, together in cases:
+        for name, jobs, pace in cases:
             for job in jobs:
                 if job.status not in SLICE_CODES:
                     raise ValueError(f"{job.name}: status {job.status} is not the slice's")
             path = os.path.join(args.out, f"{name}.case")
-            write_case(path, jobs, credit, lane, two, together)
+            write_case(path, jobs, pace)
             errors = sum(1 for job in jobs if job.status != model.OK)
             print(f"gen_cases: {name}: {len(jobs)} chunks, {errors} with errors")
             listing.write(path + "\n")

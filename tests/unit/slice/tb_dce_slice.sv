@@ -1,7 +1,9 @@
 // Slice unit testbench
 `timescale 1ns/1ps
 
-module tb_dce_slice;
+module tb_dce_slice #(
+  parameter int COPY_UNITS = 3
+);
 
   localparam int MAX_JOBS  = 64;
   localparam int MAX_BYTES = 4096;
@@ -9,8 +11,8 @@ module tb_dce_slice;
 
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
-  logic [7:0]   scan_in = '0;
-  logic [7:0]   scan_out;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
   logic         bist_start = 1'b0;
@@ -47,13 +49,18 @@ module tb_dce_slice;
 
   always #0.588 core_clk = ~core_clk;
 
-  dce_slice u_dut (.*);
+  dce_slice #(
+    .COPY_UNITS(COPY_UNITS)
+  ) u_dut (.*);
 
   // case data
   int unsigned credit_percent;
   int unsigned lane_percent;
   int unsigned two_percent;
   int unsigned together;
+  int unsigned fill_first;     // 1: offsets after the packed stream, 2: also one chunk at a time
+  int unsigned rate_floor;
+  int unsigned lag_ceiling;
   int unsigned job_count;
   int unsigned job_tile     [MAX_JOBS];
   int unsigned job_lane     [MAX_JOBS];
@@ -75,6 +82,8 @@ module tb_dce_slice;
   bit          job_freed   [MAX_JOBS];
   int unsigned job_cmd_cycle [MAX_JOBS];
   int unsigned job_cpl_cycle [MAX_JOBS];
+  int unsigned job_fill_cycle [MAX_JOBS];
+  bit          job_filled  [MAX_JOBS];
   int unsigned word_sent   [MAX_JOBS];
   int unsigned errors = 0;
   int unsigned cycle = 0;
@@ -106,6 +115,9 @@ module tb_dce_slice;
     lane_percent   = scan_hex(fd);
     two_percent    = scan_hex(fd);
     together       = scan_hex(fd);
+    fill_first     = scan_hex(fd);
+    rate_floor     = scan_hex(fd);
+    lag_ceiling    = scan_hex(fd);
     job_count      = scan_hex(fd);
     if (job_count > MAX_JOBS) begin
       $display("tb: %0d jobs, at most %0d", job_count, MAX_JOBS);
@@ -132,6 +144,9 @@ module tb_dce_slice;
   task automatic issue_commands();
     for (int j = 0; j < job_count; j++) begin
       while (tile_busy[job_tile[j]]) @(posedge core_clk);
+      if (fill_first == 2 && j != 0) begin
+        while (!job_freed[j-1]) @(posedge core_clk);
+      end
       tile_busy[job_tile[j]]   = 1'b1;
       job_of_tile[job_tile[j]] = j;
       cmd_valid       <= 1'b1;
@@ -175,6 +190,8 @@ module tb_dce_slice;
         @(posedge core_clk);
         if (left == take) break;
       end
+      job_fill_cycle[j] = cycle;
+      job_filled[j]     = 1'b1;
       sym_valid[lane] <= 1'b0;
       sym_last[lane]  <= 1'b0;
     end
@@ -196,7 +213,8 @@ module tb_dce_slice;
         words = (job_items[j] + 4) / 5;
         if (words == 0) words = 1;
         if (word_sent[j] < words) all_done = 1'b0;
-        if (!sent && job_started[j] && word_sent[j] < words && off_ready[job_tile[j]]) begin
+        if (!sent && job_started[j] && (fill_first == 0 || job_filled[j]) && word_sent[j] < words &&
+            off_ready[job_tile[j]]) begin
           logic [59:0] data;
           int first;
           int count;
@@ -249,8 +267,8 @@ module tb_dce_slice;
         $display("tb: FAIL job %0d tile %0d status %0d, expected %0d", j, cpl_tile, cpl_err, job_status[j]);
         errors = errors + 1;
       end else begin
-        $display("tb: job %0d tile %0d complete, status %0d, %0d cycles", j, cpl_tile, cpl_err,
-                 job_cpl_cycle[j] - job_cmd_cycle[j]);
+        $display("tb: job %0d tile %0d complete, status %0d, %0d cycles, %0d after its fill", j, cpl_tile, cpl_err,
+                 job_cpl_cycle[j] - job_cmd_cycle[j], job_cpl_cycle[j] - job_fill_cycle[j]);
       end
       complete_queue.push_back(j);
     end
@@ -308,8 +326,8 @@ module tb_dce_slice;
 
   // two copy units asking for one destination bank in one cycle
   always @(posedge core_clk) begin
-    for (int a = 0; a < 4; a++) begin
-      for (int b = a + 1; b < 4; b++) begin
+    for (int a = 0; a < COPY_UNITS; a++) begin
+      for (int b = a + 1; b < COPY_UNITS; b++) begin
         if (u_dut.step_valid[a] && u_dut.step_valid[b] && u_dut.step_write[a] && u_dut.step_write[b] &&
             u_dut.step_write_bank[a] == u_dut.step_write_bank[b]) begin
           clash_cycles = clash_cycles + 1;
@@ -323,12 +341,12 @@ module tb_dce_slice;
   end
 
   // copy rate of each unit: words written and the span from first to last write
-  int unsigned unit_words [4];
-  int unsigned unit_first [4];
-  int unsigned unit_last  [4];
+  int unsigned unit_words [COPY_UNITS];
+  int unsigned unit_first [COPY_UNITS];
+  int unsigned unit_last  [COPY_UNITS];
 
   always @(posedge core_clk) begin
-    for (int u = 0; u < 4; u++) begin
+    for (int u = 0; u < COPY_UNITS; u++) begin
       if (u_dut.write_valid[u]) begin
         if (unit_words[u] == 0) unit_first[u] = cycle;
         unit_last[u]  = cycle;
@@ -336,6 +354,46 @@ module tb_dce_slice;
       end
     end
   end
+
+  // Measure the copy pace of full chunks without errors: the cycles from the
+  // last packed byte to the completion, and with the stream filled first, the
+  // bytes per cycle.
+  task automatic check_pace();
+    int unsigned chunks;
+    int unsigned worst_lag;
+    int unsigned total_lag;
+    real         slowest;
+    chunks    = 0;
+    worst_lag = 0;
+    total_lag = 0;
+    slowest   = 1.0e9;
+    for (int j = 0; j < job_count; j++) begin
+      int unsigned lag;
+      real         rate;
+      if (job_status[j] != 0 || job_out_len[j] != 4096) continue;
+      lag  = job_cpl_cycle[j] - job_fill_cycle[j];
+      rate = real'(job_out_len[j]) / real'(lag);
+      chunks    = chunks + 1;
+      total_lag = total_lag + lag;
+      if (lag > worst_lag) worst_lag = lag;
+      if (rate < slowest) slowest = rate;
+    end
+    if (chunks == 0) return;
+    $display("tb: %0d full chunks, %0d cycles after the fill on average, %0d at most", chunks,
+             total_lag / chunks, worst_lag);
+    if (fill_first != 0) begin
+      $display("tb: copy rate after a complete fill %0.2f bytes per cycle on average, %0.2f at least",
+               4096.0 * real'(chunks) / real'(total_lag), slowest);
+      if (rate_floor != 0 && slowest * 100.0 < real'(rate_floor)) begin
+        $display("tb: FAIL copy rate %0.2f under %0.2f bytes per cycle", slowest, real'(rate_floor) / 100.0);
+        errors = errors + 1;
+      end
+    end
+    if (lag_ceiling != 0 && worst_lag > lag_ceiling) begin
+      $display("tb: FAIL copy ends %0d cycles after the fill, more than %0d", worst_lag, lag_ceiling);
+      errors = errors + 1;
+    end
+  endtask
 
   task automatic run_bist(bit inject);
     bist_start <= 1'b1;
@@ -389,7 +447,7 @@ module tb_dce_slice;
         $display("tb: FAIL time-out, %0d of %0d chunks drained", drained, job_count);
         errors = errors + 1;
       end
-      for (int u = 0; u < 4; u++) begin
+      for (int u = 0; u < COPY_UNITS; u++) begin
         if (unit_words[u] != 0) begin
           $display("tb: unit %0d wrote %0d words in %0d cycles, %0.2f bytes per cycle", u, unit_words[u],
                    unit_last[u] - unit_first[u] + 1,
@@ -397,6 +455,7 @@ module tb_dce_slice;
         end
       end
       $display("tb: %0d cycles with two units asking for one write bank, fill queue peak %0d", clash_cycles, fill_peak);
+      check_pace();
     end
 
     if (errors == 0) begin
