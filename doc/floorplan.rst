@@ -486,9 +486,9 @@ these rules:
    * - M6 stripes
      - a third of the slice height, full width, over the bank rows
    * - Scan
-     - 12 chains (slice) or 25 (top), each from ``scan_in[n]`` to
+     - 16 chains (slice) or 25 (top), each from ``scan_in[n]`` to
        ``scan_out[n]``, at most 700 flip-flops, one clock each, no
        synchronizer flip-flop, every scan flip-flop on a chain, SE of every
        scan flip-flop and clock gate on the ``scan_en`` tree, one fabric
-       chain on bit 48, and ``scan_in[47:0]`` and ``scan_out[47:0]`` reaching
+       chain on bit 64, and ``scan_in[63:0]`` and ``scan_out[63:0]`` reaching
        the slices' scan ports

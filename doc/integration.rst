@@ -46,7 +46,7 @@ wait for ``STATUS.CMD_BUSY`` to fall.
 Test
 ----
 
-The scan chains are reached through ``scan_in`` and ``scan_out`` (73 chains),
+The scan chains are reached through ``scan_in`` and ``scan_out`` (89 chains),
 with ``scan_en`` and ``test_mode`` high. Memory BIST is started through the
 test access port and runs at speed on ``core_clk``. It waits for the engine to
 drain, holds ``s_axis_tready`` low while it runs, and leaves the engine empty.

@@ -58,9 +58,9 @@ Clocks, resets and test
      - Scan shift enable and test mode, 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 73
-     - Scan chains: bits 47:0 are the slices' (``12*s`` to ``12*s+11`` for
-       slice ``s``), bits 72:48 the top's own, bit 48 the fabric domain's
+     - 89
+     - Scan chains: bits 63:0 are the slices' (``16*s`` to ``16*s+15`` for
+       slice ``s``), bits 88:64 the top's own, bit 64 the fabric domain's
 
 Compressed stream (AXI4-Stream slave, ``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,7 +340,7 @@ slice.
      - Synchronous reset from the top's reset controller, active low
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 12
+     - 16
      - Scan chains
    * - ``scan_en``, ``test_mode``
      - in

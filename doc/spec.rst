@@ -265,8 +265,12 @@ byte 0 upwards, a whole word at a time:
 3. Take the offset from the queue, and the extension for code 15.
 4. Copy the match from the output already written.
 
-Each match is at least 3 bytes and its record 2, so the output never overtakes
-the first unread packed byte. A copy unit keeps a 16-byte window: the word it is
+A copy unit reads the packed stream ahead of its use into an 8-word buffer,
+decodes records two ahead of the copy, and holds up to two offsets ahead. Each
+write step fills one destination word from up to two pieces (literals and the
+start of a match, or the end of a match and the next literals), so the unit
+moves up to 8 bytes per cycle. Each match is at least 3 bytes and its record 2,
+so the output never overtakes the first unread packed byte. A copy unit keeps a 16-byte window: the word it is
 building and the last word it wrote. Offsets that reach into the window are
 served from it without a bank read. A source read that hits one of its own
 writes not yet done waits on a scoreboard of its pending writes.
@@ -275,8 +279,10 @@ The bank crossbar connects the copy units, the fill packers and the drain to
 the eight banks. One scheduler grants a copy unit's source read together with
 the bank slot of its destination write, against a reservation table that looks
 six cycles ahead for every bank, so two grants can never book one write slot.
-Fill writes and drain reads take the remaining slots, and a request that has
-waited 8 cycles gets the next free slot of its bank.
+A source read whose bytes straddle two words reads both neighbouring banks in
+one grant. Fill writes, drain reads and the copy units' packed-stream reads
+take the remaining slots, in that order, and a request that has waited 8
+cycles gets the next free slot of its bank.
 
 Each destination word is written at most 6 cycles after its last byte becomes
 available (from a granted bank read, the window or a packed-stream read).
@@ -432,10 +438,10 @@ Test
 
 Every flip-flop except the TAP and the reset and data synchronizers' first
 stages is on a scan chain, with the clock gates opened by ``scan_en``. No
-chain holds more than 700 flip-flops. Each slice has 12 chains, since trial
-synthesis gave the slice about 6,900 flip-flops, more than the 8 chains of the
-first plan could hold. The top has 25 chains of its own for its 15,400 core
-and 150 fabric flip-flops: 24 for the core domain and one for the fabric
+chain holds more than 700 flip-flops. Each slice has 16 chains, since
+synthesis gives the slice about 10,000 flip-flops, more than the 8 chains of
+the first plan could hold. The top has 25 chains of its own for its 15,300
+core and 150 fabric flip-flops: 24 for the core domain and one for the fabric
 domain. Chains never cross clock domains and never
 end on the first stage of a synchronizer. The scan ports stand in the RTL, and
 the chains are stitched after placement.

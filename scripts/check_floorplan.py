@@ -471,7 +471,7 @@ def main():
                 if any(fnmatch.fnmatchcase(unescape(flop), p) for p in settings["skip"]):
                     problems.append(f"chain {bit}: {unescape(flop)} is a synchronizer flop")
     expected_chains = sum(count for _, _, count in settings["chains"])
-    plan = 12 if args.level == "slice" else 25
+    plan = 16 if args.level == "slice" else 25
     check("scan chain count", len(chain_lengths) == expected_chains == plan,
           f"{len(chain_lengths)} chains stitched, {expected_chains} set, {plan} planned")
     longest = max(chain_lengths.values()) if chain_lengths else 0
@@ -493,11 +493,11 @@ def main():
           f"{len(scan_cells) - len(closed)} scan flops and clock gates ({gates} gates) on the scan_en tree; off it: {closed[:3] or 'none'}")
     if args.level == "top":
         fabric = [b for c, f, n in settings["chains"] if c == "fabric_clk" for b in range(f, f + n)]
-        check("fabric chain", fabric == [48], f"fabric_clk chains on bits {fabric} (plan: bit 48 alone)")
+        check("fabric chain", fabric == [64], f"fabric_clk chains on bits {fabric} (plan: bit 64 alone)")
         missing = []
         for s in range(4):
-            for k in range(12):
-                bit = 12 * s + k
+            for k in range(16):
+                bit = 16 * s + k
                 net = next((n for n, conns in design["nets"].items() if ("PIN", f"scan_in[{bit}]") in conns), None)
                 reached = netlist.buffered(net) if net else []
                 if not any((f"u_slice{s}", f"scan_in[{k}]") in design["nets"][n] for n in reached):
@@ -507,7 +507,7 @@ def main():
                 if not any(("PIN", f"scan_out[{bit}]") in design["nets"][n] for n in reached):
                     missing.append(f"scan_out[{bit}]")
         check("slice chains", not missing,
-              f"scan_in and scan_out[47:0] reach the slices' scan ports; missing: {missing[:4] or 'none'}")
+              f"scan_in and scan_out[63:0] reach the slices' scan ports; missing: {missing[:4] or 'none'}")
 
     if failures:
         print(f"FAILED: {len(failures)} checks: {', '.join(failures)}")

@@ -74,7 +74,7 @@ output_ns = [0.0, 8.0]
 
 # Scan ports in functional mode take the budgets of their south-edge neighbours
 [[timing.port]]
-name = "scan_*[48]"
+name = "scan_*[64]"
 modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]

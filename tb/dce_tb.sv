@@ -143,8 +143,8 @@ module dce_tb;
   wire          jtag_tdo;
   logic         scan_en       = 1'b0;
   logic         test_mode     = 1'b0;
-  logic [72:0]  scan_in       = '0;
-  wire  [72:0]  scan_out;
+  logic [88:0]  scan_in       = '0;
+  wire  [88:0]  scan_out;
 
   logic         s_axis_tvalid = 1'b0;
   wire          s_axis_tready;
@@ -1399,7 +1399,7 @@ module dce_tb;
       scan_en = 1'b1;
       repeat (100) begin
         @(negedge core_clk);
-        scan_in = 73'({$urandom(), $urandom(), $urandom()});
+        scan_in = 89'({$urandom(), $urandom(), $urandom()});
       end
       @(negedge core_clk);
       scan_en = 1'b0;

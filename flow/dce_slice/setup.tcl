@@ -4,8 +4,8 @@ set design dce_slice
 set macro_masters {fakeram_256x64 fakeregfile_128x64}
 
 # core and die, sized in the floorplan document
-set core_width 188.784
-set core_height 117.99
+set core_width 206.064
+set core_height 128.79
 set core_margin {0.216 0.27}
 set site asap7sc7p5t
 
@@ -17,24 +17,42 @@ set min_routing_layer M2
 set max_routing_layer M6
 set pin_layers {M5}
 
+# Global routing keeps the full capacity of each layer: the congestion map of the placement
+# (reports/congestion.rpt) shows no layer above a quarter of its tracks.
+set route_layer_adjustments {}
+
+# Nets that the router's check still marks are routed again ahead of the others, while
+# their count falls.
+set reroute_passes 3
+
+# fill, the kit's filler cells alone, of each threshold voltage, as the rows need them
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # M6 left free for the top's buses, {bottom top} in um
 # Each stripe is a sixth of the height, centred on a bank row.
-set reserved_m6_stripes {{11.4 31.1} {87.4 107.1}}
+set reserved_m6_stripes {{10.5 32.0} {97.3 118.8}}
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # power grid: layer, width, spacing, pitch, offset
-# A first estimate. The current model of the peak run sets the final widths and pitches.
+# Sized from the peak run's current model in the power grid document. The M6 offset puts a
+# VDD and VSS pair against each edge of both reserved stripes, so that the M5 straps over
+# the banks span 21.6 um between feeds.
 set grid_rail_layers {M1 M2}
 set grid_straps {
-  {M5 0.12 0.072 5.4 0.300}
-  {M6 0.288 0.096 10.8 0.513}
+  {M5 0.312 0.072 5.4 0.300}
+  {M6 0.288 0.096 10.8 10.23}
+}
+set grid_macro_straps {
+  {M5 0.504 0.072 2.16 0.54}
 }
 set grid_pin_layer M6
 set grid_cut_pitch {}
 set grid_blocks {}
+set grid_block_keepout_layers {}
 set extra_layer_resistance {}
 
 # placement
@@ -49,6 +67,6 @@ set place_density 0.55
 set max_wire_length 180
 
 # scan
-set scan_chains {{core_clk 0 12}}
+set scan_chains {{core_clk 0 16}}
 set scan_max_length 700
 set scan_skip {*stage1*}

@@ -26,22 +26,40 @@ set macro_halo 1.0
 set min_routing_layer M2
 set max_routing_layer M7
 
+# Global routing keeps the full capacity of each layer: the congestion map of the placement
+# (reports/congestion.rpt) shows no layer above a quarter of its tracks.
+set route_layer_adjustments {}
+
+# Nets that the router's check still marks are routed again ahead of the others, while
+# their count falls.
+set reroute_passes 3
+
+# fill, the kit's filler cells alone, of each threshold voltage, as the rows need them
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # power grid: layer, width, spacing, pitch, offset
-# A first estimate. The current model of the peak run sets the final widths and pitches.
-# M7 stays at 10 um or less over the slices, so their M6 pins are fed along their length.
+# Sized from the peak run's current model in the power grid document. M6 straps feed the
+# band's M5 and stay off the slices. M7 at 5 um feeds the slices' M6 pins along their
+# length, and M8 and M9 spread each bump's current.
 set grid_rail_layers {M1 M2}
 set grid_straps {
   {M5 0.12 0.072 5.4 0.300}
-  {M7 0.544 0.192 10.0 2.0}
-  {M8 1.6 1.0 25.0 4.0}
-  {M9 1.6 1.0 25.0 4.0}
+  {M6 0.544 0.192 10.8 2.0}
+  {M7 0.544 0.192 5.0 2.0}
+  {M8 1.6 1.0 10.0 3.0}
+  {M9 1.6 1.0 10.0 3.0}
+}
+set grid_macro_straps {
+  {M5 0.504 0.072 2.16 0.54}
 }
 set grid_pin_layer M9
 set grid_cut_pitch {
-  {M5 M7} 0.078
+  {M6 M7} 0.078
   {M8 M9} 0.114
 }
 set grid_blocks {{dce_slice {M6 M7} 0.078}}
+set grid_block_keepout_layers {M6}
 set extra_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # taps
@@ -59,9 +77,9 @@ set place_density 0.7
 # band, one of them on the worst path, where timing-driven placement sizes its own.
 set max_wire_length 0
 
-# scan: the fabric domain on bit 48, the core on 49 to 72
+# scan: the fabric domain on bit 64, the core on 65 to 88
 # The TAP on jtag_tck, the first stages of the synchronizers and both stages of the reset
 # synchronizers stay off the chains.
-set scan_chains {{fabric_clk 48 1} {core_clk 49 24}}
+set scan_chains {{fabric_clk 64 1} {core_clk 65 24}}
 set scan_max_length 700
 set scan_skip {*stage1* *u_por_sync.stage* *u_warm_sync.stage*}

@@ -13,8 +13,8 @@ module dce_top (
   input  logic         jtag_trst_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [72:0]  scan_in,
-  output logic [72:0]  scan_out,
+  input  logic [88:0]  scan_in,
+  output logic [88:0]  scan_out,
 
   // compressed stream
   input  logic         s_axis_tvalid,
@@ -534,8 +534,8 @@ module dce_top (
   dce_slice u_slice0 (
     .core_clk       (core_clk),
     .core_rst_n     (rst_n),
-    .scan_in        (scan_in[11:0]),
-    .scan_out       (scan_out[11:0]),
+    .scan_in        (scan_in[15:0]),
+    .scan_out       (scan_out[15:0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .bist_start     (slice_bist_start[0]),
@@ -574,8 +574,8 @@ module dce_top (
   dce_slice u_slice1 (
     .core_clk       (core_clk),
     .core_rst_n     (rst_n),
-    .scan_in        (scan_in[23:12]),
-    .scan_out       (scan_out[23:12]),
+    .scan_in        (scan_in[31:16]),
+    .scan_out       (scan_out[31:16]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .bist_start     (slice_bist_start[1]),
@@ -614,8 +614,8 @@ module dce_top (
   dce_slice u_slice2 (
     .core_clk       (core_clk),
     .core_rst_n     (rst_n),
-    .scan_in        (scan_in[35:24]),
-    .scan_out       (scan_out[35:24]),
+    .scan_in        (scan_in[47:32]),
+    .scan_out       (scan_out[47:32]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .bist_start     (slice_bist_start[2]),
@@ -654,8 +654,8 @@ module dce_top (
   dce_slice u_slice3 (
     .core_clk       (core_clk),
     .core_rst_n     (rst_n),
-    .scan_in        (scan_in[47:36]),
-    .scan_out       (scan_out[47:36]),
+    .scan_in        (scan_in[63:48]),
+    .scan_out       (scan_out[63:48]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .bist_start     (slice_bist_start[3]),
@@ -692,6 +692,6 @@ module dce_top (
   );
 
   // the top's own chains are stitched after placement
-  assign scan_out[72:48] = '0;
+  assign scan_out[88:64] = '0;
 
 endmodule
