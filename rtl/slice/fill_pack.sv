@@ -93,10 +93,16 @@ module fill_pack #(
     close_full = 1'b0;
     open_any   = use_any;
     full_word  = use_position[11:3];
+    // Bytes go in at fixed positions, as Yosys wrote a part-select at a
+    // variable base here in a form that Verilator read differently.
+    for (int k = 0; k < 8; k++) begin
+      if (byte0_in && slot0 == 3'(k)) begin
+        full_data[8*k +: 8] = lane_data[7:0];
+        open_data[8*k +: 8] = lane_data[7:0];
+      end
+    end
     if (byte0_in) begin
-      full_data[8*slot0 +: 8] = lane_data[7:0];
-      open_data[8*slot0 +: 8] = lane_data[7:0];
-      open_any                = 1'b1;
+      open_any = 1'b1;
     end
     if (byte0_in && slot0 == 3'd7) begin
       close_full = 1'b1;
@@ -106,9 +112,13 @@ module fill_pack #(
         open_any       = 1'b1;
       end
     end else if (byte1_in) begin
-      full_data[8*slot1 +: 8] = lane_data[15:8];
-      open_data[8*slot1 +: 8] = lane_data[15:8];
-      open_any                = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        if (slot1 == 3'(k)) begin
+          full_data[8*k +: 8] = lane_data[15:8];
+          open_data[8*k +: 8] = lane_data[15:8];
+        end
+      end
+      open_any = 1'b1;
       if (slot1 == 3'd7) begin
         close_full = 1'b1;
         open_any   = 1'b0;
