@@ -146,6 +146,7 @@ foreach command {
 # save
 write_db $results/place.odb
 write_def $results/place.def
+write_verilog $results/place.v
 
 # congestion estimate from a global route, not saved
 tee -file $reports/congestion.rpt {global_route -allow_congestion -verbose}
