@@ -57,11 +57,11 @@ port_budget $fabric_outside 1000 fabric_rst_n
 # TAP
 port_budget $jtag_outside [expr {0.4 * $jtag_period}] {jtag_tms jtag_tdi jtag_tdo}
 
-# scan chains, of which bit 48 is the fabric domain's and all others are on core_clk
+# scan chains, of which bit 64 is the fabric domain's and all others are on core_clk
 # In func the chains carry nothing, though the last flop of each still drives
 # scan_out. There the ports take the budgets of their neighbours on the south
 # edge, the status port and the AHB port.
-set fabric_chains [get_ports {scan_in[48] scan_out[48]}]
+set fabric_chains [get_ports {scan_in[64] scan_out[64]}]
 set core_chains [delete_from_list [get_ports {scan_in* scan_out*}] $fabric_chains]
 if {$sdc_mode eq "shift"} {
   port_budget $core_outside 3000 $core_chains
