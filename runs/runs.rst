@@ -13,8 +13,9 @@ The band figure of the top is its cells over the free area of the band.
 Runs ``place-2`` to ``place-5`` used the slice netlist of the RTL with three
 copy units and the 73-bit scan port, synthesized before the later changes to
 ``copy_unit.sv``, ``bank_xbar.sv`` and ``dce_slice.sv``, which were neither
-synthesized nor placed here. No run here has a clock tree, routing or
-extracted parasitics, and no DRC was run, so the table has no DRC column yet.
+synthesized nor placed here. The placement runs have no clock tree, routing
+or extracted parasitics, so their table has no column for markers; the runs
+after placement are in the second table.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +103,165 @@ extracted parasitics, and no DRC was run, so the table has no DRC column yet.
      - 107,993
      - 83%, band 37.8%
 
-The slice of ``place-3`` and the top of ``place-5`` are the current layouts.
-Both stages gave the same results again on a rerun from the same inputs.
+   * - ``place-6``
+     - slice
+     - netlist synthesized again (faster copy units, 16 chains, 9,989
+       flip-flops), 206.1 x 128.8 um
+     - placement
+     - +84.4
+     - 0
+     - -6.8
+     - 0 (2.0%)
+     - 13,813
+     - 52%
+   * - ``place-6``
+     - top
+     - netlist synthesized again against the SS view of ``route-5``, 89-bit
+       scan port
+     - placement
+     - -359.7 (scan ports, see ``top_routing.rst``)
+     - -438.5
+     - +5.9
+     - 0 (1.1%)
+     - 124,023
+     - 83%
+
+The slice and the top of ``place-6`` are the current placements. Both stages
+gave the same results again on a rerun from the same inputs. The power grid
+of ``place-6`` and of every later run is that of the committed
+``flow/scripts/pdn.tcl``, with the grid settings in the levels' settings as
+they stood at the run.
+
+Clock tree, routing and finish
+------------------------------
+
+These runs went on from a placement through ``make cts-slice``,
+``route-slice`` and ``finish-slice`` (or the top's), on four threads. Setup
+and hold are the worst slacks at SS and FF: after the clock tree with wires
+estimated from the placement, after routing on wires extracted with the
+platform's rules. Hold is repaired at both corners. Latency and skew are the
+mean and the spread of the clock arrivals at the register clock pins at SS
+(``reports/clock_arrival_*.rpt``). Markers are those of the router's own
+check after routing; overflow is that of the routing stage's global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - What changed
+     - Stage
+     - Setup SS / FF (ps)
+     - Hold SS / FF (ps)
+     - Latency, skew SS (ps)
+     - Markers
+     - Overflow
+     - Area (um2)
+   * - ``cts-1``
+     - slice
+     - from ``place-3``; SRAM clock pins off their gates during the tree
+     - clock tree
+     - not read
+     - not read
+     - 292.8, 218.6 (SRAMs 190 ps late)
+     -
+     -
+     - 12,394 (56%)
+   * - ``cts-2``
+     - slice
+     - SRAM clock pins left on their gates
+     - clock tree
+     - +34.8 / +146.9
+     - +22.2 / +10.0
+     - 290.6, 20.3
+     -
+     -
+     - 11,835 (53%)
+   * - ``route-1``
+     - slice
+     - first routing
+     - routing
+     - not timed (extraction stopped)
+     - not timed
+     -
+     - 289
+     - 0
+     - 11,917 (53%)
+   * - ``route-3``
+     - slice
+     - M4 gap of the register files closed by their own obstruction
+     - routing
+     - +25.9 / +149.1
+     - +19.0 / +7.8
+     - 264.8, 23.5
+     - 8
+     - 0
+     - 11,917 (53%)
+   * - ``route-5``
+     - slice
+     - from ``place-6``, ports buffered
+     - routing
+     - +14.7 / +146.2
+     - +25.0 / +7.5
+     - 280.9, 26.6
+     - 2
+     - 0
+     - 14,287 (54%)
+   * - ``route-6``
+     - slice
+     - clock port left unbuffered, wires in obstructions checked, abstract
+       open over the pins
+     - routing and finish
+     - +43.4 / +150.8
+     - +25.2 / +6.8
+     - 247.0, 21.5
+     - 2
+     - 0
+     - 14,279 (54%)
+   * - ``cts-top-1``
+     - top
+     - from ``place-6``, own trunk and H feed of the slices
+     - clock tree
+     - +106.2 (core_clk) / not read
+     - +16.2 (core_clk) / not read
+     - 511.9, 31.6
+     -
+     -
+     - 124,376 (83%)
+   * - ``route-top-1``
+     - top
+     - first routing
+     - routing
+     - not timed (extraction stopped)
+     - not timed
+     -
+     - 445
+     - 0
+     - 124,563 (83%)
+   * - ``route-top-2``
+     - top
+     - slice abstract open over its pins
+     - routing and finish
+     - +108.1 / +313.4 (core_clk); -322.3 / -106.3 on the scan ports
+     - +28.2 / +8.5
+     - 484.2, 38.6
+     - 0
+     - 0
+     - 124,563 (83%)
+
+   * - ``cts-top-2``, ``route-top-3``
+     - top
+     - with the slice of ``route-6``
+     - routing and finish
+     - +119.0 / +305.4 (core_clk); -381.6 / -155.7 on the scan ports
+     - +23.6 / +8.4
+     - 456.4, 27.0
+     - 0 (16 by sign-off)
+     - 0
+     - 124,548 (83%)
+
+The slice of ``route-6`` and the top of ``route-top-3`` are the current
+layouts, with ``final.gds`` merged for both.
 
 .. list-table:: Run times of the current layouts
    :header-rows: 1
@@ -122,6 +280,34 @@ Both stages gave the same results again on a rerun from the same inputs.
      - 56 s
    * - Abstract, one corner
      - 4 to 5 s
+     -
+
+.. list-table:: Run times of ``route-6`` and ``route-top-3``
+   :header-rows: 1
+
+   * - Step
+     - Slice
+     - Top
+   * - Floorplan
+     - 4 s
+     - 6 s
+   * - Placement, with the congestion estimate
+     - 50 s
+     - 59 s
+   * - Clock tree and its repair
+     - 58 s
+     - 102 s
+   * - Routing, with repair, fill and extraction
+     - 57 s
+     - 130 s
+   * - Finish: final database, netlist, parasitics
+     - 15 s
+     - 32 s
+   * - GDS merge
+     - about 40 s
+     - about 60 s
+   * - Abstract, one corner
+     - 7 to 8 s
      -
 
 Records
@@ -146,6 +332,27 @@ Records
    * - ``placement_checks.rst``
      - bad inputs under ``build/check_bad``
      - the checks that stop the placement stage
+   * - ``slice_clock_tree.rst``
+     - ``cts-1``, ``cts-2``
+     - SRAM clock pins stay on their gates while the tree is built
+   * - ``slice_routing.rst``
+     - ``route-1`` to ``route-5``
+     - the register files' M4 gap closed at routing, nets routed again
+       while their markers fall
+   * - ``top_clock_trunk.rst``
+     - ``cts-top-1``, ``cts-top-2``
+     - the top's trunk, the H feed of the slices and their balance
+   * - ``top_routing.rst``
+     - ``route-top-1`` to ``route-top-3``
+     - the slice's abstract opened over its pins; the scan port constraints
+       reported
+   * - ``slice_signoff.rst``
+     - ``route-3``, ``route-5``, ``route-6``
+     - sign-off's verdicts on the routed slice
+   * - ``top_signoff.rst``
+     - ``route-top-3``
+     - sign-off's verdicts on the routed top; the scan port constraints
+       reported
    * - ``early_signoff.rst``
      - ``place-3`` (slice), the top's netlist
      - the early sign-off verdicts

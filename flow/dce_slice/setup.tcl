@@ -17,8 +17,9 @@ set min_routing_layer M2
 set max_routing_layer M6
 set pin_layers {M5}
 
-# Global routing keeps the full capacity of each layer: the congestion map of the placement
-# (reports/congestion.rpt) shows no layer above a quarter of its tracks.
+# Global routing keeps the full capacity of each layer: the congestion maps of the placement
+# and of the routing stage (reports/congestion.rpt, global_route.rpt) show no layer above
+# 28% of its tracks and no overflow left.
 set route_layer_adjustments {}
 
 # Nets that the router's check still marks are routed again ahead of the others, while
@@ -38,13 +39,20 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # power grid: layer, width, spacing, pitch, offset
-# Sized from the peak run's current model in the power grid document. The M6 offset puts a
-# VDD and VSS pair against each edge of both reserved stripes, so that the M5 straps over
-# the banks span 21.6 um between feeds.
+# Sized from the peak run's current model in the power grid document. A VDD and VSS pair
+# lies against each edge of both reserved stripes, so that the M5 straps over the banks span
+# 23.0 um between feeds. The M6 pattern starts at the pair above the first stripe.
 set grid_rail_layers {M1 M2}
-set grid_straps {
-  {M5 0.312 0.072 5.4 0.300}
-  {M6 0.288 0.096 10.8 10.23}
+set grid_edge_gap 0.4
+set grid_straps [list \
+  {M5 0.312 0.072 5.4 0.300} \
+  [list M6 0.288 0.096 10.85 [expr {[lindex $reserved_m6_stripes 0 1] + $grid_edge_gap + 0.144 - 0.27}]]]
+set grid_edge_straps {}
+foreach stripe $reserved_m6_stripes {
+  lassign $stripe low high
+  lappend grid_edge_straps \
+    [list M6 0.288 0.096 10.8 [expr {$low - $grid_edge_gap - 0.528 - 0.27}]] \
+    [list M6 0.288 0.096 10.8 [expr {$high + $grid_edge_gap + 0.144 - 0.27}]]
 }
 set grid_macro_straps {
   {M5 0.504 0.072 2.16 0.54}
@@ -53,6 +61,8 @@ set grid_pin_layer M6
 set grid_cut_pitch {}
 set grid_blocks {}
 set grid_block_keepout_layers {}
+# pin pieces along M6, as long as the top's M7 pitch
+set grid_pin_piece 5.0
 set extra_layer_resistance {}
 
 # placement

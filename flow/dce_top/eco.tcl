@@ -1,4 +1,13 @@
 # Top repair settings
 
-# The slices keep their own hold margin, so the top repairs hold to zero (ns).
-set hold_slack_margin 0.0
+# setup margin for the wires still to come (ps)
+set setup_margin 10
+
+# The slices keep their own hold margin, so the top repairs hold to zero (ps).
+set hold_margin 0
+
+# The SRAM inputs need about 50 ps of hold at every corner, five buffers or so an input.
+set hold_buffer_percent 30
+
+# Sign-off asks for a buffer or pad at each port that switches.
+set port_buffer BUFx4f_ASAP7_75t_R

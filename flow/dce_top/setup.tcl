@@ -26,8 +26,9 @@ set macro_halo 1.0
 set min_routing_layer M2
 set max_routing_layer M7
 
-# Global routing keeps the full capacity of each layer: the congestion map of the placement
-# (reports/congestion.rpt) shows no layer above a quarter of its tracks.
+# Global routing keeps the full capacity of each layer: the congestion maps of the placement
+# and of the routing stage (reports/congestion.rpt, global_route.rpt) show no layer above
+# 25% of its tracks and no overflow left.
 set route_layer_adjustments {}
 
 # Nets that the router's check still marks are routed again ahead of the others, while
@@ -59,7 +60,9 @@ set grid_cut_pitch {
   {M8 M9} 0.114
 }
 set grid_blocks {{dce_slice {M6 M7} 0.078}}
+set grid_edge_straps {}
 set grid_block_keepout_layers {M6}
+set grid_pin_piece 0
 set extra_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # taps
