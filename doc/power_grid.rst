@@ -1,0 +1,538 @@
+Power grid
+==========
+
+The engine is fed from bumps on a 50 um pitch, VDD and VSS in a
+checkerboard, through M9 and M8 meshes that carry only power, M7 straps
+over the whole die, and the slices' M6 power pins. Inside a slice, M6 and M5
+straps bring the current down to the M1 and M2 rails and to the M4 supply
+pins of the SRAMs. The band of the top has the same rails and M5 straps, with
+its own M6 straps between M5 and M7.
+
+The grid was sized before layout from a chip current model of the peak run,
+in the manner of *Active Power Noise Modeling toward Design for EMI
+Compliance of IC Chips* (section 2, Simulation methodology: the active part
+of a chip power model, built block by block) and of the paper on power noise
+estimation with a simplified chip power model for display timing
+controllers (section II, SCPM methodology: a current per block from
+register-transfer-level information and its clock, before physical
+implementation). The grid then stays as sized. Its pitches are not thinned later to win tracks back.
+
+Current model
+-------------
+
+``scripts/current_model.py`` builds the model. Run it from the project's root
+after synthesis. It writes its products to ``build/power/``.
+
+.. code-block:: sh
+
+   make synth-slice synth-top
+   python3 scripts/current_model.py
+
+The script takes these steps:
+
+#. It builds a copy of the testbench under ``build/power/obj`` that dumps
+   the engine into a VCD file between two times, without a change to the
+   bench itself.
+#. It runs ``+test=peak`` once to read the window that the run prints as
+   ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``, and a second time
+   to dump exactly that window.
+#. It counts the toggles of every register bit of the RTL over the window
+   and its share of clock edges at 1, separately under each slice instance
+   and for the top's own logic. It also counts the cycles in which each
+   SRAM is accessed (``ce_in``, or ``ren_in`` and ``wen_in`` for a register
+   file).
+#. It gives each register of the synthesized netlist the activity of its
+   RTL bit (by the register's name) and each input port the activity of its
+   signal. OpenROAD's power engine (``report_power`` with the activity
+   annotated by ``set_power_activity``) propagates it through the gates and
+   gives each instance its internal, switching and leakage power from the
+   kit's typical Liberty (0.7 V, 25 C), the corner that sign-off's power
+   uses. Clocks run at the constraints' rates (core 1,176 ps, fabric
+   2,000 ps).
+#. It gives every gate the block of the nearest register or SRAM that it
+   feeds, and sums the power per block.
+#. It adds the specification's figure of each SRAM, in full, to that SRAM's
+   Liberty power. That is the sum that sign-off computes (Comparison with
+   sign-off, below). It also shows the specification's figure at the SRAM's
+   measured access rate, the way a current model would count it alone.
+#. It sums the blocks per region of the floorplan, multiplies by 1.25 and
+   divides by the supply to give the current and its density.
+
+The power of the register files and SRAMs rests on the kit's typical-only
+models and the specification's figures, so every figure below that includes
+them is an estimate. The figures come from run ``power-1``, on netlists synthesized from
+the RTL with 16 scan chains a slice (peak window 1,049 to 1,167 ns, 100
+core cycles). Every
+register of the synthesized netlists took its RTL activity (9,989 in the
+slice, 15,333 at the top).
+
+Blocks of a slice
+~~~~~~~~~~~~~~~~~
+
+``u_slice0`` draws the most of the four slices (Equal load, below), so the
+slice grid is sized on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Cells
+     - Liberty (mW)
+     - SRAM figure at its rate (mW)
+     - SRAM figure in full (mW)
+     - Sign-off's sum (mW)
+     - Current at 1.25x (mA)
+   * - Banks, 8 ``fakeram_256x64``, 49 to 56% busy
+     - 52
+     - 12.95
+     - 12.50
+     - 24.00
+     - 36.95
+     - 66.0
+   * - Offset queues, 2 ``fakeregfile_128x64``
+     - 1,134
+     - 0.61
+     - 0.16
+     - 4.00
+     - 4.61
+     - 8.2
+   * - Copy units
+     - 24,239
+     - 4.48
+     -
+     -
+     - 4.48
+     - 8.0
+   * - Crossbar
+     - 3,135
+     - 1.44
+     -
+     -
+     - 1.44
+     - 2.6
+   * - Fill packers
+     - 10,297
+     - 1.13
+     -
+     -
+     - 1.13
+     - 2.0
+   * - Ports, BIST, tile control and drain
+     - 4,775
+     - 0.91
+     -
+     -
+     - 0.91
+     - 1.6
+   * - Slice
+     - 43,632
+     - 21.52
+     - 12.66
+     - 28.00
+     - 49.52
+     - 88.4
+
+Blocks of the top
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Cells
+     - Liberty (mW)
+     - SRAM figure at its rate (mW)
+     - SRAM figure in full (mW)
+     - Sign-off's sum (mW)
+     - Current at 1.25x (mA)
+   * - Staging, 2 ``fakeram7_256x256``, 49 to 50% busy
+     - 768
+     - 4.46
+     - 6.93
+     - 14.00
+     - 18.46
+     - 33.0
+   * - Decoder tables, 4 ``fakeregfile_64x64``, 64 to 91% busy
+     - 34
+     - 7.21
+     - 4.60
+     - 6.00
+     - 13.21
+     - 23.6
+   * - Decoders
+     - 36,831
+     - 5.65
+     -
+     -
+     - 5.65
+     - 10.1
+   * - Write engine
+     - 7,245
+     - 1.44
+     -
+     -
+     - 1.44
+     - 2.6
+   * - Dispatch, stream input, registers, TAP, BIST and ports
+     - 10,541
+     - 1.68
+     -
+     -
+     - 1.68
+     - 3.0
+   * - Top's own logic
+     - 55,419
+     - 20.44
+     - 11.53
+     - 20.00
+     - 40.44
+     - 72.2
+
+Regions
+~~~~~~~
+
+The regions follow the floorplan of the 206.1 x 128.8 um slice core. The
+banks fill the west half in two rows of 42 um, with the crossbar stripe
+between them, and every other block lies in the east half. The band is
+95.85 um high across the 425.1 um wide die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area (um2)
+     - Sign-off's sum (mW)
+     - Current at 1.25x (mA)
+     - Density at 1.25x (A/mm2)
+   * - Slice bank rows (west half)
+     - 8,655
+     - 36.95
+     - 66.0
+     - 7.62
+   * - The banks' own footprint
+     - 5,618
+     - 36.95
+     - 66.0
+     - 11.7
+   * - Slice crossbar stripe
+     - 4,615
+     - 1.44
+     - 2.6
+     - 0.56
+   * - Slice east half
+     - 13,269
+     - 11.13
+     - 19.9
+     - 1.50
+   * - Slice
+     - 26,539
+     - 49.52
+     - 88.4
+     - 3.33
+   * - Band
+     - 40,747
+     - 40.44
+     - 72.2
+     - 1.77
+   * - Engine
+     - 151,625
+     - 230.02
+     - 410.7
+     - 2.71
+
+Equal load of the four slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off charges every slice instance of the top with the power of one
+slice run, so the four slices must draw alike. In the peak window they do
+within 10%. The grid and the top's analysis take the largest, ``u_slice0``,
+for the slice, and each instance's own figure at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Liberty (mW)
+     - SRAM figure at its rate (mW)
+     - Sign-off's sum (mW)
+   * - ``u_slice0``
+     - 21.52
+     - 12.66
+     - 49.52
+   * - ``u_slice1``
+     - 20.78
+     - 11.85
+     - 48.78
+   * - ``u_slice2``
+     - 16.91
+     - 9.33
+     - 44.91
+   * - ``u_slice3``
+     - 18.37
+     - 10.60
+     - 46.37
+
+Comparison with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off adds the specification's figure of each SRAM, in full, to the
+power that the Liberty gives at the simulated activity. The model sums the
+same two terms, so the grid is sized on what sign-off will charge. That sum
+is 49.5 mW for a slice where the SRAM figures at their measured access
+rates would give 34.2 mW, and 40.4 mW for the top's own logic against
+32.0 mW. The grid therefore carries about 45% more current in the slice than
+the specification's figures alone need. A register file of the decoder
+tables, read in 64 to 91% of the cycles, counts 1.8 mW of Liberty power
+and its 1.5 mW figure.
+
+Sign-off's own figure comes from a simulation of the final netlist with
+extracted parasitics. That run needs the routed design, so its per-instance
+power has not yet been set against this model.
+
+IR budget
+---------
+
+The specification allows 3% of the supply per rail at 1.25 times the peak
+run's power, for a slice and the top added together. The architecture
+shares it out as below. Sign-off computes the drop at the peak run's own
+power, so its limits are the second column. At the typical corner's 0.7 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - At 1.25x peak power
+     - At peak power (sign-off's limit)
+   * - Slice
+     - 0.625%, 4.38 mV
+     - 0.5%, 3.50 mV
+   * - Top
+     - 2.375%, 16.63 mV
+     - 1.9%, 13.30 mV
+
+Grid
+----
+
+The grid is built by ``flow/scripts/pdn.tcl`` from the variables in each
+level's ``setup.tcl``. Pitches are per net, so a VDD strap and a VSS strap
+lie in each pitch, at the given spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - both
+     - M1, M2
+     - 0.018
+     - 0.54
+     - rails on every row
+   * - both
+     - M5
+     - 0.504
+     - 2.16
+     - over every SRAM, in the SRAMs' own grid
+   * - slice
+     - M5
+     - 0.312
+     - 5.4
+     - vertical straps elsewhere
+   * - slice
+     - M6
+     - 0.288
+     - 10.85
+     - horizontal straps and power pins, none in the reserved stripes, and
+       one pair against each edge of each stripe
+   * - top
+     - M5
+     - 0.12
+     - 5.4
+     - band and channels
+   * - top
+     - M6
+     - 0.544
+     - 10.8
+     - band and channels only
+   * - top
+     - M7
+     - 0.544
+     - 5.0
+     - vertical over the whole die, joined to the slices' M6 pins
+   * - top
+     - M8
+     - 1.6
+     - 10.0
+     - horizontal over the whole die
+   * - top
+     - M9
+     - 1.6
+     - 10.0
+     - vertical over the whole die, fed by the bumps
+
+The slice's power pins are its M6 straps, cut into pieces of 5 um, the
+pitch of the top's M7. The top's drop analysis feeds a hardened block's
+current into the centre of each of its pin shapes. With whole straps as
+pins, it put each slice's 70 mA into nine points on a line through the
+slice's centre and read a drop of 4.6% there (run ``ir-1``). The pieces
+spread the current along the straps, where the M7 straps take it.
+
+The top's own M6 straps would also land in the slices' free M6 stripes,
+which carry the top's buses. While the grid is built, the top blocks M6
+over every slice, so its M6 straps stay in the band and the channels.
+
+Sizing
+~~~~~~
+
+Each strap is treated as a line that collects the current of the area it
+serves and is fed from both ends by the layer above. A strap of sheet
+resistance R (ohms a square), width w and pitch p, fed at points L apart
+over a load of density J, drops J p (R / w) L^2 / 8 in its middle. The sheet
+resistances are the platform's values at minimum width: 1.27 (M1), 0.83
+(M2), 0.46 (M5), 0.38 (M6) and 0.40 (M7) ohm a square. M8 and M9 are taken
+at 0.4 ohm a square, as sign-off reads them. Densities are those of the
+current model at 1.25 times peak power.
+
+The slice's hardest place is under its two reserved M6 stripes, which are
+21.5 um high and hold no slice strap. A VDD and VSS pair lies 0.4 um from
+each edge of both stripes, and the M6 pitch of 10.85 um makes the regular
+pattern meet the pair above the second stripe, so the M5 straps span
+23.0 um between feeds there. Over the banks, whose footprint draws
+11.7 A/mm2, M5 straps of 0.12 um at 5.4 um would drop 16.1 mV across a
+stripe, nearly four times the slice's budget. The SRAMs' own grid therefore
+has M5 straps of 0.504 um at 2.16 um (1.54 mV), where the slice routes few
+signals. Over the logic under the stripes the M5 straps are 0.312 um at
+5.4 um (0.79 mV), which leaves 86% of the M5 tracks to signals. The rails
+drop 0.08 mV between M5 straps.
+
+The M6 straps next to a stripe collect the current of about 17 um of bank
+row. Between the top's M7 straps at 5 um they drop 0.53 mV, which is
+counted in the slice's budget (Drop between the top's M7 straps, below).
+The slice's M6 keeps the width of the first estimate and nearly its pitch,
+so that the crossbar stripe keeps its M6 tracks.
+
+At the top, each bump feeds 5,000 um2 (the 50 um checkerboard gives each
+rail one bump in two squares), 16.7 mA over a slice. Spread through an M8
+and M9 mesh of sheet resistance R_m from a 25 um pad, the drop from the pad
+to the edge of that area is I R_m / (4 pi) (2 ln(b/a) - 1 + a^2/b^2), with
+a and b the radii of the pad and of the area. At 1.6 um straps and a 10 um
+pitch, R_m is 2.5 ohm a square and the drop is 3.99 mV. At the first
+estimate's 25 um pitch it would be 10.0 mV, most of the top's budget. The
+M7 straps between M8 straps drop 0.35 mV, and the band's M6 over the
+staging SRAMs 0.14 mV between M7 straps. The M7 pitch of 5 um is set by the
+slice's M6, and takes 26% of M7 over the slices.
+
+Vias are left out of the estimate. Each crossing carries below 1 mA through
+arrays of 28 cuts (M6 to M7) to 196 cuts (M8 to M9).
+
+Drop per level
+~~~~~~~~~~~~~~
+
+The estimate is at 1.25 times peak power, against the budgets of 4.38 and
+16.63 mV. The measured drop is OpenROAD's static analysis
+(``analyze_power_grid``) of each placed level at the peak run's power, with
+the instance power of the peak activity and each SRAM's and slice's power
+as above, against sign-off's limits of 3.50 and 13.30 mV. The estimate
+times 0.8 compares with the measured drop. The placed levels are those of
+run ``ir-2``, built with this grid from the netlists of ``power-1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and part
+     - Estimate at 1.25x (mV)
+     - Measured at peak power, VDD and VSS (mV)
+   * - Slice, rails
+     - 0.08
+     -
+   * - Slice, M5 across a stripe, over the banks
+     - 1.54
+     -
+   * - Slice, M5 across a stripe, over the logic
+     - 0.79
+     -
+   * - Slice, M6 between M7 straps
+     - 0.53
+     -
+   * - Slice, fed at its M6 pins as sign-off feeds it
+     - 1.62
+     - 2.07 and 2.06 (0.30%)
+   * - Slice, fed only where the top's M7 straps cross its pins
+     - 2.15
+     - 2.96 and 2.97 (0.42%)
+   * - Top, M8 and M9 from a bump
+     - 3.99
+     -
+   * - Top, M7 between M8 straps
+     - 0.35
+     -
+   * - Top, band M6 between M7 straps
+     - 0.14
+     -
+   * - Top, fed at the bumps
+     - 4.48
+     - 8.89 and 6.83 (1.27%)
+
+Both levels meet their limits, the slice at 0.42% of 0.5% and the top at
+1.27% of 1.9%. Over a slice the top drops 2.2 mV at the slice's pins, so a
+cell in a slice sees at most 5.2 mV (0.74%) of the 2.4% that the two levels
+share at peak power. The measured drops are 1.8 times the estimate in the
+slice and 2.5 times at the top. In the slice the worst cells are those of
+the banks and the logic under the reserved stripes, as estimated. At the
+top the worst are the decoders' register files at the centre of the band,
+which draw about 25 A/mm2 from their 8.4 x 28 um footprints, a local
+density that the band's average in the estimate does not show. The
+estimate is therefore a lower bound, and the grid keeps a margin of 16%
+in the slice and 33% at the top against the measured drop.
+
+Drop between the top's M7 straps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off feeds a slice at all of its M6 pins, so it does not see the drop
+along a pin between two of the top's M7 straps. The top feeds every M6 pin
+from M7 straps at 5 um over the slices, half the 10 um that the
+architecture allows, and that drop is counted in the slice's budget. It is
+bounded by the slice analysis that is fed only at points 5 um apart on its
+M6 pins, where the top's M7 straps cross them. That analysis measures the
+M6 drop together with the rest of the slice, and the row above gives its
+result against the slice's limit.
+
+Bumps and sign-off's sources
+----------------------------
+
+The bumps form a 50 um grid centred on the die, VDD where the column and
+row numbers add to an even number. On the 425.25 x 356.67 um die that is 9
+columns from x = 12.625 um and 7 rows from y = 28.335 um, 32 VDD and 31 VSS
+bumps. Each is modelled as a 25 um pad on M9 whose current enters the
+straps under it. Sign-off's ``[power] sources`` of the top take the points
+where the rail's M9 and M8 straps cross under each pad (six for each bump),
+which the script writes to ``build/power/signoff_sources.toml``.
+
+Running the analysis
+--------------------
+
+The drop analysis reads the placed DEF of each level and the products of
+the current model. The slice's abstract and typical view must lie in
+``abstract/`` beside the slice's build folder.
+
+.. code-block:: sh
+
+   python3 scripts/current_model.py --ir-slice build/dce_slice/place.def \
+     --ir-top build/dce_top/place.def
+
+It prints the drop of each rail and each set of feed points, and fails when
+one is over its level's limit. ``--reuse`` skips the simulation and the
+power of the last run.
+
+Known limits
+------------
+
+The model counts every flip-flop and SRAM clock pin at the full clock rate,
+because the activity behind the clock gates that synthesis infers is not in
+the RTL. The power of the clock pins is therefore an upper bound. Gates take
+an activity propagated from their inputs, not a simulated one, and carry no
+glitches. The regions assume that each block stays where the floorplan puts
+it. Sign-off's own power of the final netlist has not yet been compared with
+the model, and the drop has been measured on placed layouts only.
