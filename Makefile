@@ -36,6 +36,19 @@ signoff-early: place-slice synth-top
 	$(SIGNOFF) signoff/dce_slice.toml --early $(BUILD)/dce_slice/place.def --out $(BUILD)/signoff/dce_slice.early
 	$(SIGNOFF) signoff/dce_top.toml --early $(BUILD)/dce_top/synth/synth.v --out $(BUILD)/signoff/dce_top.early
 
+# every level to GDS, then the whole sign-off of each, the slice first
+# The project's own scan, four-state and flat-timing scripts are not written
+# yet and stand in signoff/pending.
+signoff: synth-slice finish-slice synth-top finish-top
+	$(SIGNOFF) signoff/dce_slice.toml --out $(BUILD)/signoff/dce_slice
+	$(SIGNOFF) signoff/dce_top.toml --out $(BUILD)/signoff/dce_top
+
 # continuous integration
 ci:
 	scripts/ci_steps.sh
+
+# the README's picture, reduced from the placed top level's
+.PHONY: readme-picture
+readme-picture: $(BUILD)/dce_top/place.png
+	mkdir -p doc/images
+	convert $< -resize 600x -colors 64 doc/images/dce_top_placed.png

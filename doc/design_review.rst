@@ -87,7 +87,7 @@ First review
      - Sign-off adds the specification's SRAM power to the Liberty power
      - medium
      - The grid is sized on the same sum, and wrappers gate idle macro clocks
-     - Grid sizing document (open)
+     - The power grid document, which sizes the grid on the same sum
    * - R12
      - A chunk with an odd beat count waited for the next chunk's first beat
      - low
@@ -127,19 +127,21 @@ First review
      - The crossbar stripe lost M6 to straps and the top's reservation
      - low
      - The reservation stripes lie over the bank rows
-     - Slice global-route congestion map (open)
+     - Slice global-route congestion in the run records (peak layer use
+       27.7%, no overflow)
    * - R20
      - The drop along slice M6 between the top's M7 straps was measured at
        neither level
      - low
      - Slice power pins at M7 crossings, or an M7 pitch of 10 um bounded in
        the grid document
-     - Grid document (open)
+     - The power grid document: slice fed only where M7 crosses its M6
    * - R21
      - Hold buffers at SRAM inputs were not in the area estimate
      - low
      - Pin channels leave room for them
-     - Placed slice's hold report (open)
+     - Routed slice's hold report in the run records (hold buffers in the
+       pin channels, hold +6.8 ps at FF)
    * - R22
      - About 270 south-edge signals in one 10 um channel
      - low
@@ -149,7 +151,8 @@ First review
      - The top's IR share rested on an untested estimate
      - low
      - The grid document estimates it before the grid is built
-     - Grid document and the top's IR run (open)
+     - The power grid document's estimate and the placed top's drop (1.27%
+       at peak)
    * - R24
      - The offset queue holds 320 items, and a waiting mover delays staging
        reclaim
@@ -160,7 +163,8 @@ First review
      - Sign-off counts one slice instance's power for every slice
      - low
      - The peak run loads all four slices equally
-     - ``test=peak``
+     - ``test=peak``; the four slices' power in the power grid document
+       (within 10%)
    * - R26
      - Staging holds only three of the largest chunks
      - low
@@ -233,3 +237,46 @@ Second review
      - Commands stay pending in the fabric domain until the core
        acknowledges them
      - ``test=regs``
+
+Changes after trial synthesis
+-----------------------------
+
+These changes to the plan were worked through in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The slice holds about 10,000 flip-flops, so 8 chains would hold about
+       1,250 each, above 700
+     - medium
+     - 16 chains per slice and an 89-bit scan port at the top
+     - Floorplan check script, scan chains
+   * - C2
+     - With copy units that took about 15 cycles per short match, tiles stayed
+       busy for 1,600 cycles after their fill, and the sustained run gave 9.7
+       bytes per cycle
+     - high
+     - Packed-stream prefetch, records decoded ahead and two-piece word steps
+       (5.5 bytes per cycle per unit on the sustained mix)
+     - ``test=sustained``
+   * - C3
+     - Three copy units were nearest the planned 24,000 cells, but the slice
+       synthesizes to about 43,000 cells, so the planned core gave 62%
+       utilization
+     - medium
+     - The planned size is corrected: the slice core is 206.1 x 128.8 um at
+       52%
+     - Floorplan check script, utilization
+   * - C4
+     - The four decoders alone take about 35,000 cells, twice the whole top's
+       planned 17,000, so the top exceeds the size check's 51,000
+     - medium
+     - None yet: the function is kept, the miss is listed
+     - Sign-off size check (open)
