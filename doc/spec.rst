@@ -280,7 +280,7 @@ the eight banks. One scheduler grants a copy unit's source read together with
 the bank slot of its destination write, against a reservation table that looks
 six cycles ahead for every bank, so two grants can never book one write slot.
 A source read whose bytes straddle two words reads both neighbouring banks in
-one grant. Fill writes, drain reads and the copy units' packed-stream reads
+one grant. Drain reads, fill writes and the copy units' packed-stream reads
 take the remaining slots, in that order, and a request that has waited 8
 cycles gets the next free slot of its bank.
 
@@ -416,7 +416,9 @@ side keeps a pending flag for each channel, set by a register write and
 cleared only by the acknowledge or a fabric reset. It raises its request once
 the core is out of reset, with the data held stable until the acknowledge. The
 core acts once on each rising request. A core reset clears the core end, and a
-pending channel is delivered after it. A fabric reset clears the fabric end
+pending channel is delivered after it. The TAP's BIST start is not such a
+channel: a start that reaches the core during a core reset is dropped, and
+you must request it again after the reset. A fabric reset clears the fabric end
 and its pending flags, so a reset never creates a request. A command may be
 carried out twice when a core reset cuts its acknowledge, so every command is
 idempotent. After a core reset, the fabric side sends its configuration again.

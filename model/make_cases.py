@@ -375,7 +375,39 @@ def case_matches600():
     print(f"  {result.match_count} code-15 matches, {result.items} offset items")
     for number in range(3):
         case.add("text", source.chunk(4096))
+
+    def spare_items(items, extended, fault):
+        # the padding beat adds ten items to those left in the last beat
+        spare = (10 - items % 10) % 10 + (10 if fault else 0)
+        data, tokens = counted_matches(rng, items - extended, extended)
+        result = case.add(f"{spare} spare offset items", data, tokens=tokens, fault=fault)
+        print(f"  {items} offset items and {spare} spare: {model.STATUS_NAMES[result.status]}")
+
+    # more than 512 offset items in every tile, spare items between
+    for number in range(20):
+        data, tokens = short_match_chunk(rng, size=4096 - 8 * (number % 4))
+        result = case.add(f"many offsets {number}", data, tokens=tokens)
+        if not 540 <= result.items < 1024:
+            raise RuntimeError(f"offsets chunk {number} has {result.items} items")
+        if number % 4 == 3:
+            spare_items(60, 3, "count_off_pad")
+            spare_items(59, 2, "count_off_pad")
+            spare_items(51, 4, None)
     return case
+
+
+def counted_matches(rng, matches, extended=0):
+    """A short chunk of exactly this many matches, the first ones code 15."""
+    pieces = [(random_bytes(rng, 8), 0, 0)]
+    position = 8
+    for number in range(matches):
+        literals = random_bytes(rng, rng.randint(0, 3))
+        position += len(literals)
+        length = rng.randint(17, 40) if number < extended else rng.randint(3, 12)
+        pieces.append((literals, length, rng.randint(1, min(position, 64))))
+        position += length
+    pieces.append((random_bytes(rng, rng.randint(1, 9)), 0, 0))
+    return model.build_from_pieces(pieces)
 
 
 def case_mixed():

@@ -1620,6 +1620,33 @@ module dce_tb;
     wait_traffic(stall_cycles);
   endtask
 
+  // long offset streams in every tile, and chunks with 9 to 11 spare items
+  task automatic run_matches600();
+    int long_streams;
+    int spare_faults;
+    load_case("matches600");
+    if (error_count != 0)
+      return;
+    long_streams = 0;
+    spare_faults = 0;
+    for (int i = 0; i < n_chunks; i++) begin
+      if (c_match_count[i] >= 540 && code_of(c_status[i]) == 0)
+        long_streams++;
+      if (c_match_count[i] < 100 && code_of(c_status[i]) == 6)
+        spare_faults++;
+    end
+    $display("mix: %0d chunks of 540 or more matches, %0d short chunks failing on spare offset items",
+             long_streams, spare_faults);
+    if (long_streams < 20 || spare_faults < 2) begin
+      fail("matches600 case needs 20 good chunks of 540 or more matches and 2 that fail on spare offset items");
+      return;
+    end
+    power_up(1'b1, 1'b0);
+    write_ctrl(1'b1, 4'h0, 3'h0);
+    queue_range(0, n_chunks - 1);
+    wait_traffic(20000);
+  endtask
+
   task automatic run_sustained();
     longint cycles;
     longint lit_sum;
@@ -2162,7 +2189,21 @@ module dce_tb;
     tally_errors = 0;
     tally_bytes = 0;
     check_counters("after CLEAR");
-    queue_range(17, 32);
+
+    // The counters now run ahead of the snapshot registers, which must keep
+    // the last snapshot through a CLEAR written alone.
+    step("CLEAR alone keeps the last snapshot");
+    queue_range(17, 24);
+    wait_traffic(20000);
+    ahb_write(REG_CMD, 32'h2);
+    ahb_poll(ST_CMD_BUSY, 1'b0, 200, "clear alone");
+    ahb_expect(REG_CHUNKS, 32'h0, "CHUNKS after a CLEAR alone");
+    ahb_expect(REG_ERRORS, 32'h0, "ERRORS after a CLEAR alone");
+    ahb_expect(REG_BYTES, 32'h0, "BYTES after a CLEAR alone");
+    tally_chunks = 0;
+    tally_errors = 0;
+    tally_bytes = 0;
+    queue_range(25, 32);
     wait_traffic(20000);
 
     step("SNAPSHOT and CLEAR in one write");
@@ -2276,7 +2317,7 @@ module dce_tb;
       "peak":           run_peak();
       "limits":         run_case("limits", 20000);
       "errors":         run_errors();
-      "matches600":     run_case("matches600", 20000);
+      "matches600":     run_matches600();
       "backpressure":   run_backpressure();
       "core_reset":     run_core_reset();
       "fabric_reset":   run_fabric_reset();

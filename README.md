@@ -33,7 +33,7 @@ commits up to the one that adds this README; `runs/runs.rst` names each run.
 | Scan chains | at most 700 flip-flops | 16 slice chains of about 625, 24 top core chains of about 640 | `place-6` |
 | Static IR drop at peak power (3% at 1.25 x split 0.5% slice, 1.9% top) | 0.5% slice, 1.9% top | 0.42% slice, 1.27% top, placed layouts, estimate | `ir-2` in `doc/power_grid.rst` |
 | Cells | slice 24,000 planned (size check 72,000), top 17,000 planned (size check 51,000) | slice 43,400, top 55,900 logic cells | `runs/synthesis.rst` |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 24 and 15, top 23 and 19 | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 24 and 17, top 25 and 19 | sign-off mutants |
 | BIST and scan on the final netlist | pass | not run | open |
 
 ## Use
