@@ -36,12 +36,62 @@ signoff-early: place-slice synth-top
 	$(SIGNOFF) signoff/dce_slice.toml --early $(BUILD)/dce_slice/place.def --out $(BUILD)/signoff/dce_slice.early
 	$(SIGNOFF) signoff/dce_top.toml --early $(BUILD)/dce_top/synth/synth.v --out $(BUILD)/signoff/dce_top.early
 
-# every level to GDS, then the whole sign-off of each, the slice first
-# The project's own scan, four-state and flat-timing scripts are not written
-# yet and stand in signoff/pending.
+# every level to GDS, then the whole sign-off of each, the slice first, then
+# the flat timing and the target checks of the final layouts, the scan shift
+# simulation of the final netlists and the four-state run of the RTL
 signoff: synth-slice finish-slice synth-top finish-top
 	$(SIGNOFF) signoff/dce_slice.toml --out $(BUILD)/signoff/dce_slice
 	$(SIGNOFF) signoff/dce_top.toml --out $(BUILD)/signoff/dce_top
+	$(MAKE) flat-timing check-targets
+	$(MAKE) scan-sim xprop-sim
+
+# flat timing of the final top with its four slices, each mode at each corner
+# The targets read the final layouts as they stand and build nothing; a missing
+# file fails them. FLAT_PERIOD_SCALE scales every clock period of the constraints.
+FLAT := $(BUILD)/flat
+FLAT_STA ?= $(PNR)
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_PERIOD_SCALE ?= 1
+
+.PHONY: flat-timing check-targets
+flat-timing:
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/*.result $(FLAT)/summary.txt
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "flat timing: $$mode at $$corner, log in $(FLAT)/$${mode}_$$corner.log"; \
+	    env PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) OUT=$(FLAT) MODE=$$mode CORNER=$$corner \
+	      SDC_DIR=constraints PERIOD_SCALE=$(FLAT_PERIOD_SCALE) \
+	      $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^flat: \(worst\|pass\|FAIL\)' $(FLAT)/$${mode}_$$corner.log \
+	      || { echo "flat timing: $$mode at $$corner stopped"; tail -n 5 $(FLAT)/$${mode}_$$corner.log; status=1; }; \
+	  done; \
+	done; \
+	{ echo "mode corner setup_ps hold_ps slice0_setup slice0_hold slice1_setup slice1_hold slice2_setup slice2_hold slice3_setup slice3_hold"; \
+	  cat $(FLAT)/*.result 2>/dev/null; } | column -t | tee $(FLAT)/summary.txt; \
+	if [ $$status -ne 0 ]; then echo "flat timing: FAIL"; else echo "flat timing: pass"; fi; \
+	exit $$status
+
+# target checks of the final layouts: SLVT shares, slice size, channels and drop
+check-targets:
+	$(PYTHON) scripts/check_targets.py --build $(BUILD) --flow $(FLOW_DIR)
+
+# scan shift through every chain of the final netlists, the slice alone and the
+# top with its four slices, then one chunk at the top after a cold reset
+# It reads the final netlists as they stand and builds no layout.
+.PHONY: scan-sim xprop-sim
+scan-sim:
+	scripts/scan_sim.py --level slice --threads $(THREADS) --build $(BUILD)/scan \
+	  --slice-netlist $(BUILD)/dce_slice/final.v
+	scripts/scan_sim.py --level top --threads $(THREADS) --build $(BUILD)/scan \
+	  --slice-netlist $(BUILD)/dce_slice/final.v --top-netlist $(BUILD)/dce_top/final.v
+
+# four-state runs of the top RTL: no control output unknown once reset has acted
+include tools/sim.mk
+xprop-sim:
+	XPROP_SIM="$(XPROP_SIM)" XPROP_BUILD=$(BUILD)/xprop scripts/xprop_sim.sh
 
 # continuous integration
 ci:

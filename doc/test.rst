@@ -1,0 +1,110 @@
+Tests
+=====
+
+Flat timing and target checks
+-----------------------------
+
+``make flat-timing`` times the final top with its four slices flat, by
+``scripts/flat_timing.tcl``: both final netlists, the top's SPEF and the
+slice's SPEF under each ``u_sliceN``, the ASAP7 Liberty of the corner with
+the macros' views, and the top's constraints of the mode with the clocks
+propagated. It runs func and shift at SS and FF, one session each, and
+writes ``build/flat/``: a log, the worst paths (``MODE_CORNER.rpt``), the
+worst paths through each slice's pins (``MODE_CORNER_crossing.rpt``) and
+``summary.txt``, the table of worst setup and hold slack, overall and per
+slice. It fails on any negative slack. ``FLAT_PERIOD_SCALE`` scales every
+clock period of a copy of the constraints; ``FLAT_MODES``,
+``FLAT_CORNERS`` and ``FLAT_STA`` choose the runs and the timer.
+
+``make check-targets`` runs ``scripts/check_targets.py`` on the final
+layouts: the SLVT share of each level's final netlist (at most 28%), the
+slice's utilization without fill (52%, 49 to 55%) and aspect (1.6:1 within
+10%) from its final DEF, the channels between the slices (at most 10 um)
+from the top's final DEF, and the static drop of each rail at 1.25 times
+peak power against 3% of the supply, at the top and at each slice instance,
+where the slice's and the top's drops add. The drops come from sign-off's
+reports under ``build/signoff/dce_slice`` and ``dce_top`` where both have
+one, and otherwise from the power grid's analysis in ``build/power``. Each
+check prints its figure and limit; a miss, or a figure or file that is
+missing, fails the target.
+
+Both targets read the final files as they stand and build nothing. ``make
+signoff`` runs them after the sign-off runs. Results are in
+``runs/flat_timing.rst``.
+
+Scan shift simulation
+---------------------
+
+``make scan-sim`` runs ``scripts/scan_sim.py`` on the final netlists, first
+on the slice alone, then on the top with its four slices. It reads
+``build/dce_slice/final.v`` and ``build/dce_top/final.v`` as they stand and
+builds no layout; a missing netlist fails it.
+
+The script first traces every chain in the netlist (``scripts/scan_chains.py``)
+from its ``scan_in`` bit through repeaters, scan flops and, at the top, the
+slice instances, to its ``scan_out`` bit. A chain that branches, loops or ends
+on another bit, a scan flop on no chain, or a chain longer than 700 flops
+fails. The trace gives each chain's length and whether its output is the input
+inverted: the ASAP7 scan flop has only ``QN``, so each flop inverts, and a
+chain of odd length comes out inverted. ``--chains FILE`` checks the netlist
+against a given table instead, for example one traced from a netlist known to
+be good.
+
+The bench, ``tests/scan/scan_tb.sv``, is built in Verilator with the kit's
+cell models from ``$FLOW_HOME/platforms/asap7/verilog/stdcell``, by path, and
+the macro models in ``models/``. Each LVT and SLVT cell is modelled by the RVT
+cell of the same function, in ``cells_vt.v`` under the build folder. It starts
+from a random state and holds ``scan_en`` and ``test_mode`` high, with
+``core_clk`` and ``fabric_clk`` both at the 100 MHz shift clock. Every chain
+shifts at once: zeros to flush it, a single 1 as a marker, pseudo-random bits
+different for each chain, then zeros. Each output is compared in every cycle
+with its input as many cycles earlier as the chain is long, inverted where
+the chain inverts, and the marker must come out after exactly that many
+cycles. It prints one line for each chain.
+
+At the top, the bench then lowers ``scan_en`` and ``test_mode``, applies the
+cold reset (``core_por_n``, with the warm and AHB resets) at the functional
+clock periods, checks that no handshake is active in it, writes ``ENABLE``
+over AHB, sends the first chunk of ``tests/cases/limits.stream.hex`` whose
+status is OK, and checks the write address, length and size, every strobed
+byte of every write beat, ``wlast``, and the status record at the ports
+against ``limits.expect.hex``. ``--case NAME`` takes another case. The slice
+alone gets its synchronous reset after the shift instead, and its completion
+and drain valids must then be low.
+
+Logs are in ``build/scan/slice`` and ``build/scan/top``: ``chains.hex`` (the
+table the bench checks), ``build.log``, ``build.cmd`` and ``run.log``. The
+slice's build takes about 12 minutes on four threads (``THREADS``) and its
+run seconds; the top's build had not finished after 31 minutes in its first
+trial (see the run record). Any mismatch, a failed build or
+a missing verdict gives a non-zero exit.
+
+Four-state simulation
+---------------------
+
+``make xprop-sim`` runs ``scripts/xprop_sim.sh``, which runs the top RTL with
+the real bench, ``tb/dce_tb.sv``, under the monitor ``tests/xprop/xprop_tb.sv``
+in the four-state simulator, whose command line is ``XPROP_SIM`` in
+``tools/sim.mk``. Every register and memory starts unknown; the bench applies
+the resets as it always does. The monitor checks, in every cycle of its
+clock, that none of these is unknown:
+
+- core domain, from 16 ``core_clk`` cycles into the cold reset:
+  ``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready``,
+  ``sts_valid``, and the four slices' ``cpl_valid`` and ``drn_valid`` as the
+  top sees them;
+- fabric domain, from 4 ``fabric_clk`` cycles into its reset:
+  ``ahb_hreadyout`` and ``ahb_hresp``;
+- ``jtag_tdo``, at each rising ``jtag_tck`` once ``jtag_trst_n`` has been
+  low.
+
+It runs all ten bench runs (``XPROP_RUNS`` chooses others), one line each, and
+fails on any unknown sample, a failed bench run, a domain whose reset never
+came, or a run without a verdict. It also reports how many core samples were
+unknown before the reset acted, which shows that the start was unknown.
+``XPROP_RTL`` points it at another copy of the RTL. Logs, with the command of
+each run beside them (``.cmd``), are in ``build/xprop``. The ten runs take
+under a minute.
+
+``make signoff`` runs both after the sign-off runs. Results are in
+``runs/scan_xprop.rst``.
