@@ -353,6 +353,12 @@ Records
      - ``route-top-3``
      - sign-off's verdicts on the routed top; the scan port constraints
        reported
+   * - ``flat_timing.rst``
+     - the final netlists of ``route-6`` and ``route-top-3``
+     - flat timing and the target checks
+   * - ``scan_xprop.rst``
+     - the final netlists, and the RTL
+     - scan shift through every chain, and the four-state run
    * - ``early_signoff.rst``
      - ``place-3`` (slice), the top's netlist
      - the early sign-off verdicts

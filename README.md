@@ -19,8 +19,9 @@ The design is **not signed off**. Both levels are routed, with GDS, and the
 power grid is sized from a current model of the peak run. Sign-off has passed
 its placement, electrical, slack, routing and clock groups on the routed
 slice; the rest of the sign-off checks have not been run in full on either
-level, and the project's own scan, four-state and flat-timing scripts are not
-written yet. RTL freeze has not been declared. The figures below come from the
+level. The project's own scripts for scan shift, four-state simulation, flat
+timing and the remaining targets run from `make`; the top's scan shift and a
+0.3 ps hold miss in flat timing are open. RTL freeze has not been declared. The figures below come from the
 commits up to the one that adds this README; `runs/runs.rst` names each run.
 
 | Target | Specification | Measured | Run |
@@ -34,7 +35,10 @@ commits up to the one that adds this README; `runs/runs.rst` names each run.
 | Static IR drop at peak power (3% at 1.25 x split 0.5% slice, 1.9% top) | 0.5% slice, 1.9% top | 0.42% slice, 1.27% top, placed layouts, estimate | `ir-2` in `doc/power_grid.rst` |
 | Cells | slice 24,000 planned (size check 72,000), top 17,000 planned (size check 51,000) | slice 43,400, top 55,900 logic cells | `runs/synthesis.rst` |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 24 and 17, top 25 and 19 | sign-off mutants |
-| BIST and scan on the final netlist | pass | not run | open |
+| Flat timing, top with four slices | no negative slack | setup +40.2 ps at SS, hold -0.3 ps at FF (a scan input of the top) | `runs/flat_timing.rst` |
+| Scan shift on the final netlist | every chain | slice: 16 chains pass; top: not yet run from `make` | `runs/scan_xprop.rst` |
+| No unknown control output after reset | none | none in ten runs from an all-unknown start | `runs/scan_xprop.rst` |
+| BIST on the final netlist | pass | not run (sign-off's gate-level simulation) | open |
 
 ## Use
 
@@ -55,7 +59,8 @@ step.
 | `make check-floorplan` | Hold the placed design to the floorplan and scan targets |
 | `make finish-slice finish-top` | Clock trees, routing, GDS, the slice's abstract and views |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make signoff` | Every level from the RTL to GDS, then the whole sign-off of each |
+| `make signoff` | Every level from the RTL to GDS, the whole sign-off of each, then the own scripts |
+| `make scan-sim xprop-sim flat-timing check-targets` | The project's own scan, four-state, flat-timing and target checks ([doc/test.rst](doc/test.rst)) |
 | `make signoff-bench` | Sign-off's bench check on both levels |
 
 ## Documents
@@ -72,7 +77,7 @@ step.
 
 Every known miss stands in `signoff/pending` with its figure and cause. The
 main ones are the top's size against the planned 17,000 cells, the mutant
-scores below the bar, the top's routing markers at the slice pins, and the
-sign-off checks and own scripts that have not run yet (gate-level simulation,
-equivalence of the routed netlists, crossings, DRC, LVS, power and IR at
-sign-off, scan shift and four-state simulation, flat timing).
+scores below the bar, the top's routing markers at the slice pins, a 0.3 ps
+hold miss in flat timing, the top's scan shift, and the sign-off checks that
+have not run yet on the routed levels (gate-level simulation, equivalence of
+the routed netlists, crossings, DRC, LVS, power and IR).
