@@ -74,7 +74,8 @@ module huff_decoder (
 
   command_t    next_q;
   logic [8:0]  build_base;
-  command_t    chunk_q;
+  logic [1:0]  chunk_slice_q;
+  logic [1:0]  chunk_tile_q;
   logic [8:0]  ring_head_q;
   state_t      state_q;
   logic [3:0]  swap_length_q;
@@ -121,7 +122,6 @@ module huff_decoder (
   end
 
   // staging read port
-  logic [8:0]   chunk_base_q;
   logic         lit_req;
   logic [8:0]   lit_word;
   logic         lit_half;
@@ -240,8 +240,8 @@ module huff_decoder (
           swap_length_q <= 4'd1;
           if (build_ready) begin
             state_q         <= SWAP;
-            chunk_q         <= next_q;
-            chunk_base_q    <= build_base;
+            chunk_slice_q   <= next_q.slice;
+            chunk_tile_q    <= next_q.tile;
             free_slots_q    <= 10'd512 - build_size;
             chunk_oversub_q <= build_oversub;
             ring_head_q     <= build_end;
@@ -267,6 +267,8 @@ module huff_decoder (
   end
 
   // literal and token loops
+  // The loops and the packer load the command while they are stopped. The command and the
+  // base stay until the next accept, which the table build allows only from the first run cycle.
   logic        lit_slot_valid;
   logic [8:0]  lit_slot;
   logic        lit_slot_last;
@@ -288,10 +290,10 @@ module huff_decoder (
     .clk        (clk),
     .rst_n      (rst_n),
     .run        (stream_run),
-    .first_word (chunk_base_q + 9'd9),
+    .first_word (build_base + 9'd9),
     .first_half (1'b0),
-    .beats      (chunk_q.lit_beats),
-    .count      (chunk_q.lit_count),
+    .beats      (next_q.lit_beats),
+    .count      (next_q.lit_count),
     .rd_req     (lit_req),
     .rd_word    (lit_word),
     .rd_half    (lit_half),
@@ -317,10 +319,10 @@ module huff_decoder (
     .clk        (clk),
     .rst_n      (rst_n),
     .run        (stream_run),
-    .first_word (chunk_base_q + 9'd9 + chunk_q.lit_beats[8:1]),
-    .first_half (chunk_q.lit_beats[0]),
-    .beats      (chunk_q.tok_beats),
-    .count      (chunk_q.tok_count),
+    .first_word (build_base + 9'd9 + next_q.lit_beats[8:1]),
+    .first_half (next_q.lit_beats[0]),
+    .beats      (next_q.tok_beats),
+    .count      (next_q.tok_count),
     .rd_req     (tok_req),
     .rd_word    (tok_word),
     .rd_half    (tok_half),
@@ -355,9 +357,9 @@ module huff_decoder (
     .clk        (clk),
     .rst_n      (rst_n),
     .run        (stream_run),
-    .lit_count  (chunk_q.lit_count),
-    .tok_count  (chunk_q.tok_count),
-    .match_count(chunk_q.match_count),
+    .lit_count  (next_q.lit_count),
+    .tok_count  (next_q.tok_count),
+    .match_count(next_q.match_count),
     .lit_valid  (lit_slot_valid),
     .lit_slot   (lit_slot),
     .lit_nocode (lit_nocode),
@@ -430,10 +432,10 @@ module huff_decoder (
   end
 
   // the next chunk is taken no earlier than the end of the cycle after the stop
-  assign lane_slice = chunk_q.slice;
-  assign lane_tile  = chunk_q.tile;
-  assign done_slice = chunk_q.slice;
-  assign done_tile  = chunk_q.tile;
+  assign lane_slice = chunk_slice_q;
+  assign lane_tile  = chunk_tile_q;
+  assign done_slice = chunk_slice_q;
+  assign done_tile  = chunk_tile_q;
 
   assign idle = build_idle && state_q == EMPTY && !lane_valid && !done_valid && !release_valid;
 
@@ -442,6 +444,7 @@ module huff_decoder (
     if (rst_n) begin
       assert (rd_valid == (tag2_q != '0)) else $error("huff_decoder: read data without a grant");
       assert (!(rd_gnt && !rd_req)) else $error("huff_decoder: grant without a request");
+      assert (!(accept && (state_q == SWAP || (state_q == EMPTY && build_ready)))) else $error("huff_decoder: command taken before its chunk runs");
     end
   end
 

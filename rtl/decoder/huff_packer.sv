@@ -39,11 +39,11 @@ module huff_packer (
   output logic        err_count
 );
 
-  // record: run, match code, no record bytes, last of the chunk
+  // record: run, match code, last of the chunk
+  // A record of match code 0 has no bytes of its own.
   typedef struct packed {
     logic [12:0] run;
     logic [3:0]  code;
-    logic        bare;
     logic        last;
   } record_t;
 
@@ -57,8 +57,9 @@ module huff_packer (
   logic [7:0]  symbol_q;
   logic [12:0] credit_q;
   logic [12:0] pending_run_q;
-  logic [12:0] matches_q;
-  logic [13:0] run_total_q;
+  logic [12:0] matches_left_q;
+  logic [13:0] literals_left_q;
+  logic        no_tokens_q;
   logic        run_q;
 
   logic [2:0]  record_count;
@@ -84,8 +85,8 @@ module huff_packer (
   logic        token;
   logic [3:0]  match_code;
   logic [12:0] token_run;
-  logic [12:0] matches_next;
-  logic [13:0] run_total_next;
+  logic [13:0] matches_next;
+  logic [13:0] literals_next;
   logic        count_bad;
   logic        start_empty;
   logic        record_end;
@@ -142,24 +143,25 @@ module huff_packer (
   end
 
   // merge runs of match code 0 into the next record
-  assign token          = symbol_valid_q && !symbol_literal_q;
-  assign match_code     = symbol_q[3:0];
-  assign token_run      = pending_run_q + 13'(symbol_q[7:4]);
-  assign matches_next   = matches_q + (match_code != 0);
-  assign run_total_next = run_total_q + 14'(symbol_q[7:4]);
-  assign start_empty    = run && !run_q && tok_count == 0;
+  // The header counts are taken down as the tokens arrive, so a count passed goes negative.
+  assign token         = symbol_valid_q && !symbol_literal_q;
+  assign match_code    = symbol_q[3:0];
+  assign token_run     = pending_run_q + 13'(symbol_q[7:4]);
+  assign matches_next  = {1'b0, matches_left_q} - 14'(match_code != 0);
+  assign literals_next = literals_left_q - 14'(symbol_q[7:4]);
+  assign start_empty   = run && !run_q && no_tokens_q;
 
   always_comb begin
     count_bad = 1'b0;
     if (token) begin
-      if (matches_next > match_count || run_total_next > 14'(lit_count)) begin
+      if (matches_next[13] || literals_next[13]) begin
         count_bad = 1'b1;
       end
-      if (symbol_last_q && (matches_next != match_count || run_total_next != 14'(lit_count))) begin
+      if (symbol_last_q && (matches_next != '0 || literals_next != '0)) begin
         count_bad = 1'b1;
       end
     end
-    if (start_empty && (match_count != 0 || lit_count != 0)) begin
+    if (start_empty && (matches_left_q != '0 || literals_left_q != '0)) begin
       count_bad = 1'b1;
     end
   end
@@ -168,7 +170,6 @@ module huff_packer (
     record_push    = 1'b0;
     record_in.run  = token_run;
     record_in.code = match_code;
-    record_in.bare = match_code == 0;
     record_in.last = symbol_last_q;
     if (token && (match_code != 0 || symbol_last_q)) begin
       record_push = !count_bad;
@@ -177,7 +178,6 @@ module huff_packer (
       record_push    = !count_bad;
       record_in.run  = '0;
       record_in.code = '0;
-      record_in.bare = 1'b1;
       record_in.last = 1'b1;
     end
   end
@@ -190,19 +190,20 @@ module huff_packer (
 
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
-      run_q         <= 1'b0;
-      credit_q      <= '0;
-      pending_run_q <= '0;
-      matches_q     <= '0;
-      run_total_q   <= '0;
-      err_count     <= 1'b0;
+      run_q           <= 1'b0;
+      credit_q        <= '0;
+      pending_run_q   <= '0;
+      matches_left_q  <= match_count;
+      literals_left_q <= {1'b0, lit_count};
+      no_tokens_q     <= tok_count == 0;
+      err_count       <= 1'b0;
     end else begin
       run_q    <= 1'b1;
       credit_q <= credit_q + credit_run + credit_symbol - 13'(take_literal);
       if (token) begin
-        pending_run_q <= match_code != 0 ? 13'd0 : token_run;
-        matches_q     <= matches_next;
-        run_total_q   <= run_total_next;
+        pending_run_q   <= match_code != 0 ? 13'd0 : token_run;
+        matches_left_q  <= matches_next[12:0];
+        literals_left_q <= literals_next;
       end
       if (count_bad) begin
         err_count <= 1'b1;
@@ -252,9 +253,9 @@ module huff_packer (
     emit_last   = 1'b0;
     if (run && !emit_busy_q && record_count != 0) begin
       record_pop = 1'b1;
-      emit_valid = !record_head.bare || (record_head.last && record_head.run == 0);
+      emit_valid = record_head.code != 0 || (record_head.last && record_head.run == 0);
       emit_data  = {record_head.code, record_head.run[11:8], record_head.run[7:0]};
-      emit_bytes = record_head.bare ? 2'd0 : 2'd2;
+      emit_bytes = record_head.code == 0 ? 2'd0 : 2'd2;
       emit_last  = record_head.last && record_head.run == 0;
     end else if (run && emit_busy_q && literal_count_q != 0) begin
       if (emit_left_q >= 13'd2 && literal_count_q >= 3'd2) begin

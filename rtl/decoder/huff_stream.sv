@@ -104,6 +104,9 @@ module huff_stream (
   logic [8:0]   code_low;
   logic [8:0]   base_sel;
   logic [47:0]  shifted;
+  logic [47:0]  nibble_shifted;
+  logic [3:0]   nibble_pick;
+  logic [3:0]   bit_pick;
   logic         last;
 
   // request one beat at a time, at most two held or in flight
@@ -219,15 +222,35 @@ module huff_stream (
 
   // select with AND-OR terms, as one_hot has at most one bit set
   always_comb begin
-    shifted  = fire ? '0 : merged;
     length   = '0;
     code_low = '0;
     base_sel = '0;
     for (int len = 1; len <= 15; len++) begin
-      shifted  = shifted  | ({48{fire && one_hot[len]}} & (merged << len));
       length   = length   | ({4{one_hot[len]}} & 4'(len));
       code_low = code_low | ({9{one_hot[len]}} & 9'(window_q[47:33] >> (15 - len)));
       base_sel = base_sel | ({9{one_hot[len]}} & base[len]);
+    end
+  end
+
+  // shift by the length in two steps, whole nibbles first
+  // The nibble step is picked straight from the compares, so only the last step waits for one_hot.
+  assign nibble_pick[0] = !fire || below[3];
+  assign nibble_pick[1] = fire && !below[3] && below[7];
+  assign nibble_pick[2] = fire && !below[7] && below[11];
+  assign nibble_pick[3] = fire && !below[11];
+  assign bit_pick[0]    = !fire || one_hot[4] || one_hot[8] || one_hot[12];
+  assign bit_pick[1]    = fire && (one_hot[1] || one_hot[5] || one_hot[9] || one_hot[13]);
+  assign bit_pick[2]    = fire && (one_hot[2] || one_hot[6] || one_hot[10] || one_hot[14]);
+  assign bit_pick[3]    = fire && (one_hot[3] || one_hot[7] || one_hot[11] || one_hot[15]);
+
+  always_comb begin
+    nibble_shifted = '0;
+    shifted        = '0;
+    for (int step = 0; step < 4; step++) begin
+      nibble_shifted = nibble_shifted | ({48{nibble_pick[step]}} & (merged << (4 * step)));
+    end
+    for (int step = 0; step < 4; step++) begin
+      shifted = shifted | ({48{bit_pick[step]}} & (nibble_shifted << step));
     end
   end
 
@@ -315,7 +338,7 @@ module huff_stream (
       if (s2_valid_q && !s2_nocode_q && s2_last_q && (remaining_q - 16'(s2_length_q)) >= 16'd128) begin
         err_count <= 1'b1;
       end
-      if (!run_q && count == 0 && beats != 0) begin
+      if (!run_q && symbols_left_q == 0 && beats_left_q != 0) begin
         err_count <= 1'b1;
       end
     end

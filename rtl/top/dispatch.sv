@@ -127,12 +127,15 @@ module dispatch (
   logic [8:0]  lit_beats;
   logic [8:0]  tok_beats;
   logic [8:0]  off_beats;
-  logic [47:0] dest;
+  logic [47:12] dest;
+  logic        dest_unaligned;
   logic [8:0]  beats;
+
+  // the packet stays at the head of the queue until it is bound
+  assign beats = packet_beats;
 
   always_ff @(posedge clk) begin
     if (state == H_WAIT && header_valid) begin
-      beats <= packet_beats;
       tag <= header_data[15:0];
       out_len <= header_data[28:16];
       lit_count <= header_data[44:32];
@@ -141,7 +144,8 @@ module dispatch (
       lit_beats <= header_data[88:80];
       tok_beats <= header_data[104:96];
       off_beats <= header_data[120:112];
-      dest <= header_data[175:128];
+      dest <= header_data[175:140];
+      dest_unaligned <= header_data[139:128] != 12'd0;
     end
   end
 
@@ -167,7 +171,7 @@ module dispatch (
         code <= CODE_TRUNC;
       else if (count_error)
         code <= CODE_COUNT;
-      else if (dest[11:0] != 12'd0)
+      else if (dest_unaligned)
         code <= CODE_ADDR;
       else
         code <= 4'd0;
@@ -337,20 +341,22 @@ module dispatch (
   assign header_addr = base;
 
   // command fields
+  // The header fields hold until the next header is read, after the decoder has taken its command.
+  assign dec_cmd_lit_beats = lit_beats;
+  assign dec_cmd_tok_beats = tok_beats;
+  assign dec_cmd_lit_count = lit_count;
+  assign dec_cmd_tok_count = tok_count;
+  assign dec_cmd_match_count = match_count;
+  assign cmd_tile = dec_cmd_tile;
+  assign cmd_out_len = out_len;
+  assign cmd_packed_len = packed_len;
+  assign cmd_match_count = match_count;
+
   always_ff @(posedge clk) begin
     if (bind_good) begin
       dec_cmd_base <= base;
-      dec_cmd_lit_beats <= lit_beats;
-      dec_cmd_tok_beats <= tok_beats;
-      dec_cmd_lit_count <= lit_count;
-      dec_cmd_tok_count <= tok_count;
-      dec_cmd_match_count <= match_count;
       dec_cmd_slice <= pick_slice;
       dec_cmd_tile <= pick_tile;
-      cmd_tile <= pick_tile;
-      cmd_out_len <= out_len;
-      cmd_packed_len <= packed_len;
-      cmd_match_count <= match_count;
     end
     if (bind_error) begin
       header_error_tag <= tag;
@@ -360,8 +366,26 @@ module dispatch (
 
   // tile records
   logic [3:0] bind_index;
+  logic       bound;
+  logic [3:0] bound_index;
+  logic [3:0] bound_entry;
 
   assign bind_index = {pick_slice, pick_tile};
+
+  // write the records and start the offset job a cycle after the bind
+  // The header fields hold until the next header is read, and the delay keeps the wide
+  // record enables off the bind decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bound <= 1'b0;
+    else
+      bound <= bind_good;
+  end
+
+  always_ff @(posedge clk) begin
+    bound_index <= bind_index;
+    bound_entry <= reclaim_tail;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -377,16 +401,16 @@ module dispatch (
   end
 
   always_ff @(posedge clk) begin
-    if (bind_good) begin
-      tile_tag[bind_index] <= tag;
-      tile_addr[bind_index] <= dest[47:12];
-      tile_out_len[bind_index] <= out_len;
+    if (bound) begin
+      tile_tag[bound_index] <= tag;
+      tile_addr[bound_index] <= dest;
+      tile_out_len[bound_index] <= out_len;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      if (bind_good && bind_index == i[3:0])
+      if (bound && bound_index == i[3:0])
         tile_dec_err[i] <= '0;
       for (int d = 0; d < 4; d++) begin
         if (done_seen[d] && done_seen_index[d] == i[3:0])
@@ -528,8 +552,8 @@ module dispatch (
       job_active <= '0;
       job_in_flight <= '0;
     end else begin
-      if (bind_good)
-        job_active[bind_index] <= 1'b1;
+      if (bound)
+        job_active[bound_index] <= 1'b1;
       if (select_next) begin
         job_in_flight[job_index] <= 1'b1;
         if (job_left[job_index] <= 9'd1)
@@ -551,10 +575,10 @@ module dispatch (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      if (bind_good && bind_index == i[3:0]) begin
+      if (bound && bound_index == i[3:0]) begin
         job_beat[i] <= offset_start;
         job_left[i] <= off_beats;
-        job_entry[i] <= reclaim_tail;
+        job_entry[i] <= bound_entry;
       end else if (select_next && job_index == i[3:0]) begin
         job_beat[i] <= next_beat;
         job_left[i] <= next_left;

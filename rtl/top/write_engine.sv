@@ -316,9 +316,11 @@ module write_engine (
     end
   end
 
+  assign m_axi_awaddr[11:0] = 12'd0;
+
   always_ff @(posedge clk) begin
     if (issue_burst) begin
-      m_axi_awaddr <= {job_addr, 12'd0};
+      m_axi_awaddr[47:12] <= job_addr;
       m_axi_awlen <= job_beats - 8'd1;
       m_axi_awcache <= cfg_awcache;
       m_axi_awprot <= cfg_awprot;
@@ -462,9 +464,13 @@ module write_engine (
   logic             next_from_burst;
   logic             next_from_error;
   logic             next_from_header;
-  logic [63:0]      next_status;
+  logic [12:0]      next_bytes;
+  logic [3:0]       next_code;
+  logic [15:0]      next_tag;
   logic [1:0]       status_valid;
-  logic [1:0][63:0] status_data;
+  logic [1:0][12:0] status_bytes;
+  logic [1:0][3:0]  status_code;
+  logic [1:0][15:0] status_tag;
   logic             status_show;
   logic             status_fill;
 
@@ -476,13 +482,19 @@ module write_engine (
   assign bq_pop = head_done && (!rst_n || sts_fill_free);
 
   always_comb begin
-    if (head_done)
-      next_status = {19'd0, bq_err[bq_head] ? 13'd0 : bq_len[bq_head], 12'd0,
-                     bq_err[bq_head] ? CODE_WRESP : 4'd0, bq_tag[bq_head]};
-    else if (error_status_valid)
-      next_status = {44'd0, error_status_code, error_status_tag};
-    else
-      next_status = {44'd0, header_status_code, header_status_tag};
+    if (head_done) begin
+      next_bytes = bq_err[bq_head] ? 13'd0 : bq_len[bq_head];
+      next_code = bq_err[bq_head] ? CODE_WRESP : 4'd0;
+      next_tag = bq_tag[bq_head];
+    end else if (error_status_valid) begin
+      next_bytes = '0;
+      next_code = error_status_code;
+      next_tag = error_status_tag;
+    end else begin
+      next_bytes = '0;
+      next_code = header_status_code;
+      next_tag = header_status_tag;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -506,12 +518,16 @@ module write_engine (
   end
 
   always_ff @(posedge clk) begin
-    if (sts_load)
-      status_data[status_fill] <= next_status;
+    if (sts_load) begin
+      status_bytes[status_fill] <= next_bytes;
+      status_code[status_fill] <= next_code;
+      status_tag[status_fill] <= next_tag;
+    end
   end
 
+  // the record's other bits are always 0
   assign sts_valid = status_valid[status_show];
-  assign sts_data = status_data[status_show];
+  assign sts_data = {19'd0, status_bytes[status_show], 12'd0, status_code[status_show], status_tag[status_show]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
