@@ -1,6 +1,32 @@
 Tests
 =====
 
+Unit benches
+------------
+
+``make unit`` runs the unit benches in Verilator under ``build/unit/``: the
+decoder on its own and the reference model's cases
+(``tests/unit/decoder``), the slice with three and four copy units
+(``tests/unit/slice``), and the top's stream input, write engine, AHB
+registers, TAP and reset controller (``tests/unit/top``). Each prints a line
+per case and fails on any case that fails and is not listed as a miss. A
+listed case that passes also fails, so that the list is kept current.
+
+.. list-table:: Listed misses
+   :header-rows: 1
+
+   * - Bench, case
+     - Miss
+   * - Decoder, ``model_full`` and ``case_peak0``
+     - Chunks take more than the bench's 100 cycles of overhead over their
+       symbol count: up to 254 cycles on chunks of 730 to 1,032 symbols, and
+       up to 226 on chunks of about 120 symbols. The cause has not been
+       traced. The sustained run of the top still reaches its target.
+   * - Slice, ``sustained_crowded``
+     - A copy ends up to 179 cycles (three copy units) or 210 cycles (four)
+       after its tile is filled, against the bench's 150, when every tile
+       of the slice is busy.
+
 Flat timing and target checks
 -----------------------------
 

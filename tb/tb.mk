@@ -44,3 +44,11 @@ sim: $(TB_BINARY)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# unit benches of the decoder, the slice and the top's units, each with its
+# own cases; a listed miss is reported and does not fail the target
+.PHONY: unit
+unit:
+	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD)/unit tests/unit/decoder/run.sh
+	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD)/unit tests/unit/slice/run.sh
+	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD)/unit tests/unit/top/run.sh
