@@ -40,7 +40,9 @@ if {$corner eq "SS"} {
       }
     }
   }
-  set pin_top [expr {double([tcl::mathfunc::max {*}[lmap box $pin_boxes {lindex $box 1}]]) / $dbu}]
+  # Open 0.1 um past the pins' top edge: a top wire that ends on a pin's top edge must keep the
+  # M5 end-of-line keep-out (0.025 um plus 0.048 um of extension) clear of the obstruction.
+  set pin_top [expr {double([tcl::mathfunc::max {*}[lmap box $pin_boxes {lindex $box 1}]]) / $dbu + 0.1}]
   set row_left [expr {double([tcl::mathfunc::min {*}[lmap box $pin_boxes {lindex $box 0}]]) / $dbu}]
   set row_right [expr {double([tcl::mathfunc::max {*}[lmap box $pin_boxes {lindex $box 2}]]) / $dbu}]
   set channel [open $results/abstract/$design.lef]
