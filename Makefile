@@ -86,7 +86,8 @@ scan-sim:
 	scripts/scan_sim.py --level slice --threads $(THREADS) --build $(BUILD)/scan \
 	  --slice-netlist $(BUILD)/dce_slice/final.v
 	scripts/scan_sim.py --level top --threads $(THREADS) --build $(BUILD)/scan \
-	  --slice-netlist $(BUILD)/dce_slice/final.v --top-netlist $(BUILD)/dce_top/final.v
+	  --slice-netlist $(BUILD)/dce_slice/final.v --top-netlist $(BUILD)/dce_top/final.v \
+	  --simulator "$(SCAN_SIM)"
 
 # four-state runs of the top RTL: no control output unknown once reset has acted
 include tools/sim.mk

@@ -2,8 +2,11 @@
 """Scan shift simulation of the final netlists"""
 
 # Traces every chain in the netlists, then shifts a known pattern through all
-# chains at once in Verilator with the kit's cell models, checks each output,
-# and, at the top, runs one chunk after a cold reset. Exits 1 on any fault.
+# chains at once with the kit's cell models, checks each output, and, at the
+# top, runs one chunk after a cold reset. Exits 1 on any fault. Verilator runs
+# the bench unless --simulator gives the command line of another simulator
+# (see tools/sim.mk), which the top needs: Verilator did not build the top's
+# netlists within 30 minutes.
 
 import argparse
 import os
@@ -128,6 +131,8 @@ def main():
     parser.add_argument("--build", default="build/scan")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", default="",
+                        help="command line of a simulator that compiles and runs at once")
     args = parser.parse_args()
     os.chdir(ROOT)
 
@@ -179,6 +184,8 @@ def main():
     if args.level == "top":
         sources.append(args.top_netlist)
     sources.append("tests/scan/scan_tb.sv")
+    if args.simulator:
+        return run_simulator(args, build, sources, table, failures, width)
     obj = os.path.join(build, "obj")
     command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--threads", "1",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
@@ -202,13 +209,50 @@ def main():
     # run it from a random start state
     run = [os.path.join(obj, "scan_tb"), f"+chains={table}", "+verilator+rand+reset+2",
            f"+verilator+seed+{args.seed}"]
-    if args.level == "top":
-        run += [f"+stream=tests/cases/{args.case}.stream.hex", f"+expect=tests/cases/{args.case}.expect.hex"]
+    run += chunk_plusargs(args)
     say(f"running (log {build}/run.log)")
     started = time.time()
     passed = False
     with open(os.path.join(build, "run.log"), "w") as log:
         process = subprocess.Popen(run, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            log.write(line)
+            print(line, end="", flush=True)
+            if line.strip() == "SCAN PASS":
+                passed = True
+        process.wait()
+    say(f"ran in {time.time() - started:.0f} s, exit {process.returncode}")
+    if process.returncode != 0 or not passed:
+        failures.append("simulation")
+    if failures:
+        say(f"FAIL: {args.level}: " + "; ".join(failures))
+        return 1
+    say(f"PASS: {args.level}: {width} chains shifted" + (", chunk written after cold reset" if args.level == "top" else ""))
+    return 0
+
+
+def chunk_plusargs(args):
+    if args.level != "top":
+        return []
+    return [f"+stream=tests/cases/{args.case}.stream.hex", f"+expect=tests/cases/{args.case}.expect.hex"]
+
+
+def run_simulator(args, build, sources, table, failures, width):
+    """Compile and run the bench in one call of the given simulator."""
+    files = os.path.join(build, "files.f")
+    with open(files, "w") as handle:
+        handle.write("\n".join(sources) + "\n")
+    command = args.simulator.split() + ["-f", files, "--top", "scan_tb"]
+    if args.level == "top":
+        command.append("-DSCAN_TOP")
+    command += [f"+chains={table}"] + chunk_plusargs(args)
+    with open(os.path.join(build, "run.cmd"), "w") as handle:
+        handle.write(" ".join(command) + "\n")
+    say(f"compiling and running the bench (log {build}/run.log)")
+    started = time.time()
+    passed = False
+    with open(os.path.join(build, "run.log"), "w") as log:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             log.write(line)
             print(line, end="", flush=True)
