@@ -54,3 +54,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the plan's slice port list holds test_mode, but the slice has only synchronous resets, which the top's reset controller already takes to the scan reset in test mode, so nothing inside the slice reads it"
