@@ -1985,6 +1985,8 @@ module dce_tb;
     bit failed;
     logic [31:0] value;
     logic [63:0] bypass;
+    logic [63:0] mstatus;
+    realtime     request_time;
     int half;
 
     load_case("mixed");
@@ -2014,6 +2016,31 @@ module dce_tb;
     tap_check_idcode("IDCODE after scans without a shift");
 
     write_ctrl(1'b1, 4'h0, 3'h0);
+
+    // The start reaches the core a few core cycles after Update-IR, and its
+    // request stays up for about three TCK periods. The reset ends inside
+    // that window, after the start has reached the core, which must drop it.
+    step("BIST requested while the core is in reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    ahb_poll(ST_CORE_IN_RESET, 1'b1, 20, "CORE_IN_RESET before the BIST request");
+    tap_load(IR_MBIST_START);
+    request_time = $realtime;
+    core_cycles(8);
+    core_rst_n = 1'b1;
+    $display("BIST 1000: requested at %0.1f ns in a core reset released at %0.1f ns", request_time, $realtime);
+    ahb_poll(ST_CORE_IN_RESET, 1'b0, 20, "CORE_IN_RESET after the BIST request");
+    tap_load(IR_MBIST_STATUS);
+    for (int i = 0; i < 8; i++) begin
+      tap_dr(3, 64'h0, mstatus);
+      if (mstatus[2:0] !== 3'b000)
+        fail($sformatf("MBIST_STATUS %b at %0.1f ns after a start dropped by the core reset, expected 000",
+                       mstatus[2:0], tap_capture_time));
+      repeat (20) @(posedge jtag_tck);
+    end
+    ahb_read(REG_STATUS, value);
+    if (value[ST_BIST_DONE] || value[ST_BIST_FAIL])
+      fail($sformatf("STATUS %h after a start dropped by the core reset", value));
 
     step("BIST while idle");
     tap_bist(IR_MBIST_START, 400, 1'b0, done, failed);
