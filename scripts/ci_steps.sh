@@ -27,8 +27,9 @@ THREADS="${THREADS:-4}"
 SIGNOFF=(signoff run -j "$THREADS")
 
 step model-selftest make -s model-test
-step slice-bench "${SIGNOFF[@]}" signoff/dce_slice.toml --only lock,design,bench,mutants --out build/signoff/dce_slice.ci
-step top-bench "${SIGNOFF[@]}" signoff/dce_top.toml --only lock,design,bench,mutants --out build/signoff/dce_top.ci
+step unit-benches make -s unit
+step slice-bench "${SIGNOFF[@]}" signoff/dce_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/dce_slice.ci
+step top-bench "${SIGNOFF[@]}" signoff/dce_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/dce_top.ci
 step slice-synth make -s synth-slice THREADS="$THREADS"
 step slice-place make -s place-slice THREADS="$THREADS"
 step slice-equiv make -s equiv-slice EQUIV_SLICE_NETLIST=build/dce_slice/place.v THREADS="$THREADS"
