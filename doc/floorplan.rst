@@ -161,19 +161,27 @@ meet near the centre of the engine.
 Layers and M6 stripes
 ~~~~~~~~~~~~~~~~~~~~~
 
-Signals route on M2 to M6. Two horizontal M6 blockage stripes, from 11.4 to
-31.1 um and from 87.4 to 107.1 um above the port edge, run over the full
-width of the slice above the two bank rows. Each is a sixth of the slice's
-height, centred on its bank row. Together they cover a third of the
+Signals route on M2 to M6. Two horizontal M6 blockage stripes, from 10.5 to
+32.0 um and from 98.0 to 118.8 um above the port edge, run over the full
+width of the slice above the two bank rows. Each is about a sixth of the
+slice's height, over its bank row. Together they cover a third of the
 slice's height, and the crossbar stripe keeps its full M6. The stripes also
 hold the slice's own M6 straps out, so that they are empty in the slice and
 free in its abstract. The top routes its write and staging buses there.
 
+The north stripe starts 2.6 um above the offset queue SRAMs' south edge. The
+pins of the west offset SRAM face the channel between the pair, while most
+of the offset queue's logic lies west of it, so some of its read data nets
+cross the SRAM on M6. With the stripe from 97.3 um, three of them were left
+in the stripe by the router (sign-off's routing check on the slice). From
+98.0 um they cross below it.
+
 Power grid
 ~~~~~~~~~~
 
-The grid is a first estimate, to be sized from the current model of the peak
-run. The widths and pitches are variables in ``flow/dce_slice/setup.tcl``.
+The grid is sized in the power grid document from the current model of the
+peak run. The widths and pitches are variables in
+``flow/dce_slice/setup.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -188,12 +196,13 @@ run. The widths and pitches are variables in ``flow/dce_slice/setup.tcl``.
      - 0.54
    * - M5
      - vertical straps, also over the SRAMs, which join them on M4
-     - 0.12
+     - 0.312
      - 5.4
    * - M6
-     - horizontal straps, the slice's power pins
+     - horizontal straps, the slice's power pins, and one VDD and VSS pair
+       against each edge of each stripe
      - 0.288
-     - 10.8
+     - 10.85
 
 Inside the M6 stripes the cells are fed by the M5 straps from the M6 straps
 on either side.
