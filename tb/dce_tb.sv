@@ -1412,6 +1412,7 @@ module dce_tb;
     // check outputs in reset, once the synchronizers have passed it on
     if (s_axis_tready || m_axi_awvalid || m_axi_wvalid || sts_valid || m_axi_bready)
       fail("port handshakes active in the cold reset");
+    $asserton;
     core_por_n = 1'b1;
     core_rst_n = 1'b1;
     fabric_step();
@@ -2328,6 +2329,9 @@ module dce_tb;
 
   initial begin
     int seed;
+    // Gate-level runs start every register at random, so the design's own
+    // assertions are judged only from the first release of the resets.
+    $assertoff;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     if (!$value$plusargs("case_dir=%s", case_dir))
