@@ -59,3 +59,12 @@ reason = "scan chains are stitched by location after placement"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the plan's slice port list holds test_mode, but the slice has only synchronous resets, which the top's reset controller already takes to the scan reset in test mode, so nothing inside the slice reads it"
+
+# Slice port testbench beside the top bench
+[[extra_bench]]
+top = "slice_tb"
+files = ["tests/slice/slice_tb.sv"]
+plusargs = ["+case=tests/cases/slice_lanes.case",
+            "+case=tests/cases/slice_lanes.case +start_gap=4 +passes=4 +seed=3",
+            "+case=tests/cases/slice_mixed.case +cut=10 +seed=1",
+            "+case=tests/cases/slice_mixed.case +seed=2"]
