@@ -83,8 +83,16 @@ module ahb_regs (
   logic ctrl_ack;
   logic cmd_ack;
 
+  // Register the engine's idle flag on the core clock first, because it is an AND of
+  // many core flops and would glitch into the synchronizer.
+  logic core_idle_q;
+
+  always_ff @(posedge core_clk) begin
+    core_idle_q <= core_idle;
+  end
+
   sync_bit u_in_reset_sync (.clk(fabric_clk), .d(core_in_reset), .q(in_reset_sync));
-  sync_bit u_idle_sync (.clk(fabric_clk), .d(core_idle), .q(idle_sync));
+  sync_bit u_idle_sync (.clk(fabric_clk), .d(core_idle_q), .q(idle_sync));
   sync_bit u_bist_done_sync (.clk(fabric_clk), .d(core_bist_done), .q(bist_done_sync));
   sync_bit u_bist_fail_sync (.clk(fabric_clk), .d(core_bist_fail), .q(bist_fail_sync));
   sync_bit u_ctrl_ack_sync (.clk(fabric_clk), .d(ctrl_ack), .q(ctrl_ack_sync));

@@ -73,6 +73,10 @@ module top_mbist (
   assign rf_active = addr[7:6] == 2'b00;
 
   // sequence
+  // Busy, done and fail are registered, because each crosses to the fabric and TCK
+  // domains through a synchronizer of its own.
+  logic own_fail;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -82,7 +86,9 @@ module top_mbist (
       fault_run <= 1'b0;
       flush_count <= '0;
       slice_start <= '0;
+      busy <= 1'b0;
       done <= 1'b0;
+      fail <= 1'b0;
     end else begin
       slice_start <= '0;
       case (state)
@@ -90,7 +96,9 @@ module top_mbist (
           if (start) begin
             state <= WAIT_IDLE;
             fault_run <= fault_mode;
+            busy <= 1'b1;
             done <= 1'b0;
+            fail <= 1'b0;
           end
         end
         WAIT_IDLE: begin
@@ -126,15 +134,19 @@ module top_mbist (
         WAIT_SLICES: begin
           if (&slice_done) begin
             state <= IDLE;
+            busy <= 1'b0;
             done <= 1'b1;
+            fail <= own_fail || |slice_fail;
           end
         end
-        default: state <= IDLE;
+        default: begin
+          state <= IDLE;
+          busy <= 1'b0;
+        end
       endcase
     end
   end
 
-  assign busy = state != IDLE;
   assign quiesce = state == WAIT_IDLE || state == RUN || state == FLUSH || state == WAIT_SLICES;
 
   // macro access
@@ -188,8 +200,6 @@ module top_mbist (
   end
 
   // result
-  logic own_fail;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       own_fail <= 1'b0;
@@ -199,7 +209,5 @@ module top_mbist (
       own_fail <= 1'b1;
     end
   end
-
-  assign fail = done && (own_fail || |slice_fail);
 
 endmodule
