@@ -19,7 +19,10 @@ path never sees a broken burst. The engine does not leave a warm reset before
 its outstanding write responses have arrived.
 
 Release ``fabric_rst_n`` synchronously to ``fabric_clk``, as for any AHB slave.
-``jtag_trst_n`` may be asserted and released at any time.
+``jtag_trst_n`` may be asserted at any time, and resets the TAP
+asynchronously. Release it with ``jtag_tms`` high: the TAP then stays in
+Test-Logic-Reset on every TCK edge, so a release close to an edge cannot
+leave its state register split between two states.
 
 Ports
 -----
