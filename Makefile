@@ -98,8 +98,8 @@ xprop-sim:
 ci:
 	scripts/ci_steps.sh
 
-# the README's picture, reduced from the placed top level's
+# the README's picture, reduced from the routed top level's
 .PHONY: readme-picture
-readme-picture: $(BUILD)/dce_top/place.png
+readme-picture: $(BUILD)/dce_top/final.png
 	mkdir -p doc/images
-	convert $< -resize 600x -colors 64 doc/images/dce_top_placed.png
+	convert $< -resize 600x -colors 64 doc/images/dce_top_routed.png
