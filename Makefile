@@ -98,6 +98,19 @@ xprop-sim:
 ci:
 	scripts/ci_steps.sh
 
+# pictures of the routed layouts, beside those of the placements in flow/flow.mk
+pictures: $(SLICE)/final.png $(TOP)/final.png
+
+$(SLICE)/final.png: $(SLICE)/final.def $(FLOW_DIR)/scripts/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ \
+	  LEFS="$(SLICE_MACRO_LEFS)" \
+	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(SLICE)/logs/picture_final.log
+
+$(TOP)/final.png: $(TOP)/final.def $(ABSTRACT)/dce_slice.lef $(FLOW_DIR)/scripts/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ \
+	  LEFS="$(TOP_MACRO_LEFS)" \
+	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(TOP)/logs/picture_final.log
+
 # the README's picture, reduced from the routed top level's
 .PHONY: readme-picture
 readme-picture: $(BUILD)/dce_top/final.png

@@ -253,18 +253,18 @@ handoff: finish-slice finish-top
 	cd $(HANDOFF) && sha256sum dce_slice/* dce_top/* > SHA256SUMS
 	@echo "hand-off in $(HANDOFF)"
 
-# layout pictures, drawn by OpenROAD from the DEF, placed and routed
-pictures: $(SLICE)/place.png $(TOP)/place.png $(SLICE)/final.png $(TOP)/final.png
+# layout pictures, drawn by OpenROAD from the DEF
+pictures: $(SLICE)/place.png $(TOP)/place.png
 
-$(SLICE)/place.png $(SLICE)/final.png: $(SLICE)/%.png: $(SLICE)/%.def $(FLOW_DIR)/scripts/picture.tcl
+$(SLICE)/place.png: $(SLICE)/place.def $(FLOW_DIR)/scripts/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ \
 	  LEFS="$(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x64.lef fakeregfile_128x64.lef)" \
-	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(SLICE)/logs/picture_$*.log
+	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(SLICE)/logs/picture.log
 
-$(TOP)/place.png $(TOP)/final.png: $(TOP)/%.png: $(TOP)/%.def $(ABSTRACT)/dce_slice.lef $(FLOW_DIR)/scripts/picture.tcl
+$(TOP)/place.png: $(TOP)/place.def $(ABSTRACT)/dce_slice.lef $(FLOW_DIR)/scripts/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ \
 	  LEFS="$(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeregfile_64x64.lef) $(ABSTRACT)/dce_slice.lef" \
-	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(TOP)/logs/picture_$*.log
+	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(TOP)/logs/picture.log
 
 # floorplan and scan targets held against the placed layouts
 check-floorplan: check-floorplan-slice check-floorplan-top

@@ -3,12 +3,15 @@
 # Run as: klayout -zz -r merge_gds.py -rd tech=LYT -rd in_def=DEF -rd design=NAME -rd lefs="..."
 #   -rd cell_gds="..." -rd block_gds="..." -rd allow_empty=REGEX -rd out=GDS
 
+import os
 import re
 import sys
 
 import pya
 
-lef_files = lefs.split()  # noqa: F821 (set by -rd)
+# KLayout takes LEF paths relative to the DEF's folder, and skips a LEF that it does
+# not find there with a warning alone, so every path is made absolute.
+lef_files = [os.path.abspath(name) for name in lefs.split()]  # noqa: F821 (set by -rd)
 cell_files = cell_gds.split()  # noqa: F821
 block_files = block_gds.split()  # noqa: F821
 empty_allowed = re.compile(allow_empty)  # noqa: F821
@@ -50,6 +53,19 @@ for name in block_files:
     target.clear()
     target.copy_tree(block_top)
     print(f"merge: put {block_top.name} from {name}")
+
+# Every cell must lie inside the die. One whose LEF macro was not read is placed as if
+# it had no size, and a mirrored one then lands beside its place.
+with open(in_def) as handle:  # noqa: F821
+    units, x1, y1, x2, y2 = re.search(
+        r"UNITS DISTANCE MICRONS (\d+).*?DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+        handle.read(), re.S).groups()
+die = pya.DBox(int(x1) / int(units), int(y1) / int(units), int(x2) / int(units), int(y2) / int(units))
+outside = [inst for inst in top.each_inst()
+           if not inst.dbbox().empty() and not (die.contains(inst.dbbox().p1) and die.contains(inst.dbbox().p2))]
+for inst in outside[:10]:
+    print(f"[ERROR] merge: {inst.cell.name} at {inst.dbbox()} lies outside the die {die}")
+errors += len(outside)
 
 # copy the ports' pin shapes (datatype 251) to drawn metal (datatype 0)
 # The top's wires end on a block's pin shape, which must be metal there too.
