@@ -117,7 +117,8 @@ First review
      - Shifted state stayed in functional flip-flops after scan
      - low
      - A cold reset is required after scan
-     - Scan shift simulation (open)
+     - ``make scan-sim`` on the final netlists: 16 slice chains, 89 top
+       chains, then a chunk after the cold reset (``runs/full_signoff.rst``)
    * - R18
      - Eight top chains could not hold the top's flip-flops at 700 each
      - low
@@ -229,7 +230,10 @@ Second review
        on different edges
      - medium
      - Assertion and release are both synchronized
-     - ``reset_sync``; the crossings check at sign-off (open)
+     - ``reset_sync``; sign-off's crossing check, which verifies
+       ``core_rst_n`` as a reset crossing and lists ``core_por_n`` as not
+       verified, since synthesis merged its test-mode bypass into gates
+       (``runs/full_signoff.rst``)
    * - S6
      - An AHB command written during or just after a core reset was
        accepted and lost
@@ -278,5 +282,6 @@ These changes to the plan were worked through in the same way.
      - The four decoders alone take about 35,000 cells, twice the whole top's
        planned 17,000, so the top exceeds the size check's 51,000
      - medium
-     - None yet: the function is kept, the miss is listed
-     - Sign-off size check (open)
+     - Duplicated and constant state removed (55,883 to 53,182 logic
+       cells); the function is kept and the remaining miss is listed
+     - Sign-off size check (open, ``runs/full_signoff.rst``)

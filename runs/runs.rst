@@ -260,8 +260,11 @@ check after routing; overflow is that of the routing stage's global route.
      - 0
      - 124,548 (83%)
 
-The slice of ``route-6`` and the top of ``route-top-3`` are the current
-layouts, with ``final.gds`` merged for both.
+The slice of ``route-6`` and the top of ``route-top-3`` were the layouts of
+the first sign-off runs. Their GDS of the top had the slices misplaced (see
+``full_signoff.rst``). The runs from ``route-7`` and ``route-top-4`` on,
+with the slice of ``route-8`` and the top of ``route-top-8`` as the current
+layouts, are in ``full_signoff.rst``.
 
 .. list-table:: Run times of the current layouts
    :header-rows: 1
@@ -362,3 +365,8 @@ Records
    * - ``early_signoff.rst``
      - ``place-3`` (slice), the top's netlist
      - the early sign-off verdicts
+   * - ``full_signoff.rst``
+     - ``route-7``, ``route-8``, ``route-top-4`` to ``route-top-8``
+     - the full sign-off of both levels; the top's hold margin, the north
+       M6 stripe, the GDS merge's LEF paths, the crossing entries and the
+       last RTL changes

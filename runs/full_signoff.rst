@@ -1,0 +1,220 @@
+Full sign-off of both levels
+============================
+
+Both levels were built again from an empty ``build/`` with ``make
+synth-slice finish-slice`` and ``make synth-top finish-top``, then judged by
+``signoff run`` on every check, one output folder a level
+(``build/signoff/dce_slice``, ``build/signoff/dce_top``). The runs found
+faults in the layout, the constraints, the bench and the RTL. Each was
+mended and the affected level built and judged again. The layouts of
+``route-8`` (slice) and ``route-top-8`` (top) are the current ones.
+
+Layout runs
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - What changed
+     - Setup SS / FF (ps)
+     - Hold SS / FF (ps)
+     - Area (um2)
+   * - ``route-7``
+     - slice
+     - built again from the inputs of ``route-6``
+     - +15.5 / +141.5
+     - +26.3 / +7.3
+     - 14,226 (54%)
+   * - ``route-top-4``
+     - top
+     - slice abstract open 0.1 um above the pins' top edge; hold
+       repaired to 5 ps
+     - +59.7 / +307.9
+     - +16.3 / +9.9
+     - 124,658 (83%)
+   * - ``route-top-5``
+     - top
+     - hold repaired to 20 ps (trial in a scratch folder)
+     - +53.8 / +308.6
+     - +38.9 / +14.6
+     - 124,855 (83%)
+   * - ``route-top-6``
+     - top
+     - RTL with duplicated and constant state removed (53,145 logic cells)
+     - +79.0 / +301.0
+     - +26.5 / +13.2
+     - 124,445 (83%)
+   * - ``route-8``
+     - slice
+     - north M6 stripe from 98.0 um
+     - +39.6 / +151.2
+     - +17.7 / +2.4
+     - 14,226 (54%)
+   * - ``route-top-7``
+     - top
+     - abstract of ``route-8``
+     - +67.0 / +314.2
+     - +38.5 / +12.4
+     - 124,304 (83%)
+   * - ``route-top-8``
+     - top
+     - BIST busy and fail, and the idle flag, registered before their
+       synchronizers (53,182 logic cells)
+     - +68.6 / +310.6
+     - +41.2 / +15.1
+     - 124,334 (83%)
+
+Slack is the flow's own at the end of the finish stage, with the top timed
+on the slice's views. The slice's hold at FF of ``route-8`` is on its input
+ports, against their budget of zero hold from the port.
+
+Flat timing and the top's hold margin
+-------------------------------------
+
+On ``route-top-4`` flat timing (``make flat-timing``) missed hold by 1.0 ps
+at SS in both modes::
+
+    scan_in[75] (in) -> rebuffer1077/Y -> g_decoder[2].u_decoder.u_literals.window_q[37]$_DFF_P_/SI
+    slack (VIOLATED)   -1.0
+
+The top's flow had repaired hold to 5 ps and read +16.3 ps at SS. Flat
+timing takes the port budgets from a reference register chosen among all
+registers of the flat design, the slices' included, so a port path of the
+top alone starts at another clock arrival than in the top's own session.
+With the top's hold repaired to 20 ps (``route-top-5``), flat timing passed
+in both modes at both corners, for 7,360 hold buffers against 4,734. The
+margin stands in ``flow/dce_top/eco.tcl``.
+
+.. list-table:: Flat timing of the final layouts, worst slack in ps
+   :header-rows: 1
+
+   * - Layouts
+     - func SS setup
+     - func SS hold
+     - func FF hold
+     - shift SS hold
+   * - ``route-7``, ``route-top-4``
+     - +40.2
+     - -1.0
+     - +7.9
+     - -1.0
+   * - ``route-7``, ``route-top-5``
+     - +40.2
+     - +23.4
+     - +8.9
+     - +23.4
+   * - ``route-8``, ``route-top-8``
+     - +44.8
+     - +17.7
+     - +7.7
+     - +17.7
+
+Slice
+-----
+
+The first full run, on ``route-7``, was stopped after its gate-level
+simulation, before the mutants, once three faults were known::
+
+    FAIL  structure    5 of 6 items passed, 92 s
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+    FAIL  routing      5 of 6 items passed, 2525 s
+            fail rules/Short/M6: 3 in .../routing/violations.txt: _010514_ and obstruction: at 188.076 97.306 um,
+              _010516_ and obstruction: at 188.148 97.488 um, _010517_ and obstruction: at 188.172 97.680 um
+    FAIL  gatesim
+            fail final/test=sustained: fails from seed1: %Error: huff_decoder.sv:445: Assertion failed in
+              dce_tb.dut.g_decoder[0].u_decoder: huff_decoder: read data without a grant
+
+Every other check that had run passed: lock, size, design, lvs, grid, rtl,
+placement, electrical, parasitics, slack, corners, equiv, crossings, macros,
+exceptions, constrained, clocks, sdc, bench, coverage, power, drc and ir.
+
+- ``test_mode`` is a slice port of the plan that nothing in the slice reads,
+  since its resets are synchronous and the top's reset controller applies
+  test mode. It is listed under ``[[allow]]``.
+- The three nets are read data of the west offset SRAM, whose pins face the
+  channel of the offset pair while most of the offset queue's logic lies
+  west of it. They cross the SRAM on M6, and their pins at 97.3 to 97.7 um
+  sat at the edge of the north M6 stripe. The router left them in the
+  stripe (its own check counted them as "an obstruction takes the tracks").
+  ``route-6`` had routed them clear of it from the same inputs. From
+  ``route-8`` the stripe starts at 98.0 um and the routing stage left no net
+  in an obstruction.
+- The gate-level runs start every register at random. From seed 1 the
+  decoder's assertion fired at time 0, before any reset, in every run on
+  both netlists, while the runs from two other seeds and from all ones
+  passed. The bench now turns assertions off until it releases the resets.
+  The final slice netlist of ``route-7`` then passed ``sustained`` and
+  ``bist`` from seed 1 in a build of sign-off's gate-level bench.
+
+Top
+---
+
+A run of only the structure and crossing checks on ``route-top-7``
+(``--only crossings,structure``) found the outputs that the interface fixes
+and the inputs that it leaves unused, and every clock domain crossing
+without an entry::
+
+    FAIL  structure    4 of 6 items passed, 66 s
+            fail constant_output: 50 constant outputs not listed under [[allow]] ...: ahb_hreadyout, ahb_hresp,
+              m_axi_awaddr[0], m_axi_awaddr[10], m_axi_awaddr[11] and 45 more
+            fail unread_input: 25 unread inputs not listed under [[allow]] ...: ahb_htrans[0], ahb_hwdata[11] ...
+    FAIL  crossings    1 of 2 items passed, 146 s
+            fail unlisted/func: 4204 crossings with no [[crossing]] entry: core_por_n (asynchronous) to
+              u_write.wq_tail[1] (core_clk), core_rst_n (asynchronous) to u_reset.u_warm_sync.stage1 (core_clk),
+              g_decoder[3].u_decoder.done_valid (core_clk) to u_regs.u_idle_sync.stage1 (fabric_clk) and 53 more
+
+- The 50 outputs are ``ahb_hreadyout``, ``ahb_hresp``, ``m_axi_awaddr[11:0]``,
+  ``m_axi_awsize``, ``m_axi_awburst`` and the status record's zero bits
+  (``sts_data[31:20]`` and ``sts_data[63:45]``). The 25 inputs are
+  ``ahb_htrans[0]``, the write data bits that no register holds and
+  ``m_axi_bresp[0]``. Each group is listed under ``[[allow]]`` with the
+  interface's reason.
+- Four synchronizers had logic in front of them: the engine's idle flag (an
+  AND of flops in every unit), the BIST busy flag (decoded from the BIST
+  state), and the BIST fail flag (done and the fail bits of the top and the
+  slices) into the fabric and TCK domains. These are glitch hazards, so the
+  RTL was mended: each flag now comes from one core flop. The fail flag is
+  set in the same cycle as done, from the same values as before.
+- The handshakes, the held words behind them, the warm reset and the status
+  flags are listed, and sign-off verifies them. ``core_por_n`` is listed as
+  ``other``, which sign-off prints as not verified. Besides its
+  synchronizer, it reaches 4,000 core flops through the test-mode bypass,
+  which synthesis merged with the reset controller's hold flags into AND2
+  and OA222 gates (``(!test_mode | por) & (test_mode | hold) & (por | hold)``).
+  With ``test_mode`` at 0 the gate gives ``hold`` whatever ``core_por_n``
+  is, but the structure remains. ``jtag_trst_n`` is listed as ``other`` too:
+  it resets the TAP asynchronously, and the integration notes now require
+  its release with TMS high.
+
+The first full run on ``route-top-8`` was stopped at its LVS::
+
+    FAIL  lvs          1 of 3 items passed, 917 s
+            fail gds/cells: 6 cells differ between the GDS and the database: u_slice1 (dce_slice) is not at its
+              place in the GDS, ... only the GDS has a dce_slice at 217.560 1.080 um, ...
+
+The GDS merge had given KLayout the slice abstract's path relative to the
+project, while KLayout takes LEF paths relative to the DEF's folder. It
+skipped the file with a warning alone, made the slice an empty cell, and
+placed the three mirrored or rotated slices as if they had no size. The
+GDS of ``route-top-3`` had the same fault. The merge now makes every LEF
+path absolute and fails when a cell lies outside the die, which it does on
+the old path handling. Before the stop, lock, structure, design, crossings,
+placement, equiv, grid, bench and coverage had passed.
+
+Scan shift
+----------
+
+``make scan-sim`` ran on the final netlists of ``route-8`` and
+``route-top-8``. The slice ran in Verilator (built in 293 s, run in 66 s),
+the top in the four-state simulator named by ``tools/sim.mk``, two-state
+from a random start in ``dce_top`` (compiled and run in 770 s)::
+
+    scan-sim: dce_top: 89 chains, 14806 of 14806 own scan flops on chains 64 to 88
+    shift: 89 of 89 chains pass
+    status: record 00000001000060c9 as expected
+    scan-sim: PASS: top: 89 chains shifted, chunk written after cold reset
+
+The slices' 64 chains hold 624 or 625 flip-flops, the top's fabric chain
+140 and its 24 core chains 611 or 612.
