@@ -200,3 +200,8 @@ scheme = "other"
 from = ["jtag_trst_n"]
 modes = ["func"]
 reason = "TRST resets the TAP's flops asynchronously. The integration notes require its release with TMS high, which holds the controller in Test-Logic-Reset, so a release near a TCK edge leaves every flop at its reset value"
+
+# Decoder registers that the rtl check cannot pair by name
+[[retimed]]
+registers = ["g_decoder[*].u_decoder.*"]
+reason = "the table builder's two-dimensional slot and pick arrays come out of synthesis under other names than the rtl check gives them, so 1,088 registers found no partner and those that read them could not be matched; the project's equivalence check proves the final top netlist equal to the RTL with registers paired freely (make equiv-top on build/dce_top/final.v)"
