@@ -424,8 +424,9 @@ carried out twice when a core reset cuts its acknowledge, so every command is
 idempotent. After a core reset, the fabric side sends its configuration again.
 
 Core status crosses to the fabric clock and to ``jtag_tck`` through two-stage
-synchronizers of single bits, and counters through a snapshot taken on
-command.
+synchronizers of single bits, each driven by one core flip-flop, and counters
+through a snapshot taken on command. The engine's idle flag therefore reaches
+``STATUS`` one core cycle later than the units go idle.
 
 Modes
 ~~~~~
@@ -499,3 +500,14 @@ Reference model
 encodes chunks, decodes them as the engine does, and gives each chunk's output
 bytes and status record. ``make cases`` regenerates the bench's cases in
 ``tests/cases/`` from it.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The first full
+sign-off runs of both levels called for its last changes: duplicated and
+constant state removed from the top for its size check, and the BIST and
+idle flags registered in front of their synchronizers for the crossing
+check. From the freeze on, a change to ``rtl/``
+needs a reason from a report, a review or a failing test, written in its
+commit message, and CI checks coverage on every commit.
