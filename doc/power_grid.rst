@@ -286,8 +286,12 @@ tables, read in 64 to 91% of the cycles, counts 1.8 mW of Liberty power
 and its 1.5 mW figure.
 
 Sign-off's own figure comes from a simulation of the final netlist with
-extracted parasitics. That run needs the routed design, so its per-instance
-power has not yet been set against this model.
+extracted parasitics, over the same window of the peak run. On the routed
+slice of ``route-8`` it gave 53.4 mW, of which 40.1 mW are the SRAMs'
+figures, against the model's 49.5 mW: the model is 7% low, well inside the
+factor of 1.25 that the grid is sized for. Its static drop at that power
+was 0.39% on VDD and 0.34% on VSS against the slice's 0.5%
+(``runs/full_signoff.rst``).
 
 IR budget
 ---------

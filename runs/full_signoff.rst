@@ -218,3 +218,46 @@ from a random start in ``dce_top`` (compiled and run in 770 s)::
 
 The slices' 64 chains hold 624 or 625 flip-flops, the top's fabric chain
 140 and its 24 core chains 611 or 612.
+
+Slice, final run
+----------------
+
+The whole sign-off ran on ``route-8`` with ``--record``, which wrote the
+slice's row of ``runs/signoff.csv``. It took 74 minutes on four threads::
+
+    signoff run signoff/dce_slice.toml -j 4 --record --out build/signoff/dce_slice
+    ...
+    PASS  drc          3 of 3 items passed, 3997 s
+    PASS  gatesim      20 of 20 items passed, 4013 s
+    PASS  mutants      2 of 2 items passed, 4412 s
+            note: all: 80.0% by the design's own bench alone, which is what binds at a release
+    SIGNOFF PASS dce_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Slice figures of the final run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst of modes and corners
+     - +45.7 ps (func, SS, ``sym_data[0]`` into its port register)
+   * - Hold slack, worst
+     - +3.1 ps (FF, ``off_items[1]`` into its port register)
+   * - Clock latency and skew at SS
+     - 275.0 ps, 25.6 ps; port registers within 9.9 ps of the mean
+   * - Power at peak (``test=peak``, 1,049 to 1,167 ns, TT)
+     - 53.4 mW, of which 40.1 mW are the SRAMs' figures
+   * - IR drop at peak power
+     - VDD 0.39% (2.73 mV), VSS 0.34% (2.37 mV), against 0.5%
+   * - Utilization
+     - 53.6% of the core of 206.1 x 128.8 um
+   * - Coverage
+     - 99.3% of lines, 98.9% of branches
+   * - Mutants
+     - 26 of 30 (2 more proved equivalent), 17 of 20 in control logic
+
+The hold slack of 3.1 ps is on an input port, against the slice's own budget
+of zero hold outside it. Flat timing, with the top's real drivers, reads
++7.7 ps at FF over the whole design. DRC ran the deck on 55 of the die's 273
+windows, as sign-off samples them, and did not judge 63,616 markers in 11
+rules that the kit's stock blocks also break. The mutant score counts the
+slice's port testbench; the top bench alone catches 24 of 30.
