@@ -261,3 +261,69 @@ of zero hold outside it. Flat timing, with the top's real drivers, reads
 windows, as sign-off samples them, and did not judge 63,616 markers in 11
 rules that the kit's stock blocks also break. The mutant score counts the
 slice's port testbench; the top bench alone catches 24 of 30.
+
+Top, final run
+--------------
+
+The whole sign-off ran on ``route-top-8`` with ``--record``::
+
+    signoff run signoff/dce_top.toml -j 4 --record --out build/signoff/dce_top
+
+Within 94 minutes every check that had ended passed, except ``rtl``: lock,
+structure, design, crossings, placement, bench, coverage, equiv, grid, lvs,
+electrical, parasitics, slack, corners, power, macros, exceptions, clocks,
+constrained, sdc, ir, gatesim (all ten runs on the synthesized and the final
+netlist from three random starts and from all ones, BIST through the TAP
+included) and routing::
+
+    FAIL  rtl          5 of 6 items passed, 5637 s
+            fail registers: 432 of 13799 registers' next states differ from the RTL:
+              g_decoder[0].u_decoder.u_build.pick_select_q[0][10], ... and 427 more
+            note: 1088 registers of the RTL have no partner: g_decoder[0].u_decoder.u_build.pick_select_q[1][0],
+              g_decoder[0].u_decoder.u_build.slot_q[1][133], ... and 1083 more
+
+Of the 2,654 points that the check did not prove, all but seven lie in the
+decoders, and those seven are registers of the dispatcher that the proof
+left undecided (``u_dispatch.code``, ``u_dispatch.offset_start``). The table builder's
+two-dimensional slot and pick arrays leave synthesis under other names than
+the check gives them (``slot_q[1][133]`` in the RTL, ``slot_q[0][10][0]`` in
+the netlist), so the registers found no partners, and the registers that
+read them could not be matched. The project's equivalence check proved the
+final top netlist equal to the RTL in 44 s, with registers paired freely and
+``scan_en`` at 0 (``make equiv-top EQUIV_TOP_NETLIST=build/dce_top/final.v``).
+The decoders' registers are now listed under ``[[retimed]]``, and the check
+alone, run again, passed::
+
+    signoff run signoff/dce_top.toml -j 4 --only rtl --out build/signoff/dce_top.rtl
+    PASS  rtl          7 of 7 items passed, 1058 s
+            note: not a full proof: 24 of 47163 compare points rest on 20000 random cycles
+              (g_decoder[0].u_decoder.done_err[3], ... and 21 more)
+
+The DRC deck runs on the top's GDS in windows, with the slices' layouts in
+it. It had finished 136 of 310 windows after 100 minutes, so the run had not
+ended its drc, mutants, size, levels and record checks when this record
+was written, and the top has no row in ``runs/signoff.csv`` yet. The size
+check will fail as listed in ``signoff/pending`` (53,182 logic cells
+against 51,000). The top's mutants were judged by CI's run of the bench
+checks on the same commit.
+
+.. list-table:: Top figures of the final run, read from its reports
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst
+     - +80.7 ps (func, SS); shift +1,764 ps
+   * - Hold slack, worst
+     - +15.8 ps (FF, both modes)
+   * - IR drop at peak power, bumps as sources
+     - VDD 1.34% (9.38 mV), VSS 0.76% (5.32 mV), against 1.9%
+
+Added to the slice's own drop, the worst rail at 1.25 times peak power is
+VDD at 1.25 x (9.38 + 2.73) mV = 15.1 mV, 2.2% of 0.7 V against 3%. This
+sum takes the top's worst point for every slice and was made by hand from
+the two runs' ``ir/VDD.log`` and ``ir/VSS.log``: ``make check-targets``
+reads the drops from each level's ``report.json``, which the unfinished top
+run had not written, so its IR checks failed for want of a figure. Its
+other checks passed: SLVT 0.4% (slice) and 0.1% (top) of the final cells,
+slice utilization 53.6% at 1.60:1, and channels of 9.912 um.
