@@ -87,7 +87,9 @@ First review
      - Sign-off adds the specification's SRAM power to the Liberty power
      - medium
      - The grid is sized on the same sum, and wrappers gate idle macro clocks
-     - The power grid document, which sizes the grid on the same sum
+     - The power grid document, which sizes the grid on the same sum and
+       sets it against sign-off's power of the routed slice (53.4 mW against
+       the model's 49.5 mW, ``runs/full_signoff.rst``)
    * - R12
      - A chunk with an odd beat count waited for the next chunk's first beat
      - low
