@@ -269,7 +269,7 @@ The whole sign-off ran on ``route-top-8`` with ``--record``::
 
     signoff run signoff/dce_top.toml -j 4 --record --out build/signoff/dce_top
 
-Within 94 minutes every check that had ended passed, except ``rtl``: lock,
+By its 94th minute every check that had ended passed, except ``rtl``: lock,
 structure, design, crossings, placement, bench, coverage, equiv, grid, lvs,
 electrical, parasitics, slack, corners, power, macros, exceptions, clocks,
 constrained, sdc, ir, gatesim (all ten runs on the synthesized and the final
@@ -299,13 +299,32 @@ alone, run again, passed::
             note: not a full proof: 24 of 47163 compare points rest on 20000 random cycles
               (g_decoder[0].u_decoder.done_err[3], ... and 21 more)
 
-The DRC deck runs on the top's GDS in windows, with the slices' layouts in
-it. It had finished 136 of 310 windows after 100 minutes, so the run had not
-ended its drc, mutants, size, levels and record checks when this record
-was written, and the top has no row in ``runs/signoff.csv`` yet. The size
-check will fail as listed in ``signoff/pending`` (53,182 logic cells
-against 51,000). The top's mutants were judged by CI's run of the bench
-checks on the same commit.
+The run ended after 164 minutes, most of them in the DRC deck, which ran
+on 310 of the top's 1,548 windows with the slices' layouts in them::
+
+    PASS  mutants      2 of 2 items passed, 7305 s
+    PASS  drc          3 of 3 items passed, 9824 s
+            note: the deck ran on 310 of the die's 1548 windows; --seed draws others
+            note: 448132 markers lie in 17 rules that stock blocks break too, and are not judged
+    OPEN  size         1 of 2 items passed, 64 s
+            fail cells: 53172 cells (at most 51000), buffers and ties aside; 34000 planned [open: ...]
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail dce_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL dce_top (not signed off): 26 passed; failed: rtl, levels; open: size; ...
+
+The top's run had started while the slice's final run was still going, with
+the slice's report folder emptied, so it found no passing run of the slice.
+Run alone after the slice's run had passed on the same GDS, the check
+passed::
+
+    signoff run signoff/dce_top.toml -j 4 --only levels --out build/signoff/dce_top.levels
+    PASS  levels       1 of 1 items passed, 49 s
+
+The run wrote the top's row of ``runs/signoff.csv``. Its mutants caught 28
+of 30 and 19 of 20 in control logic. Both checks that failed in it have
+passed in runs of their own since, and the size check stays open as listed,
+so a whole run of the top on the same files would end OPEN. That whole run
+has not been made.
 
 .. list-table:: Top figures of the final run, read from its reports
    :header-rows: 1
@@ -318,12 +337,20 @@ checks on the same commit.
      - +15.8 ps (FF, both modes)
    * - IR drop at peak power, bumps as sources
      - VDD 1.34% (9.38 mV), VSS 0.76% (5.32 mV), against 1.9%
+   * - Power at peak (the run's ``power_mw`` figure)
+     - 46.2 mW
 
-Added to the slice's own drop, the worst rail at 1.25 times peak power is
-VDD at 1.25 x (9.38 + 2.73) mV = 15.1 mV, 2.2% of 0.7 V against 3%. This
-sum takes the top's worst point for every slice and was made by hand from
-the two runs' ``ir/VDD.log`` and ``ir/VSS.log``: ``make check-targets``
-reads the drops from each level's ``report.json``, which the unfinished top
-run had not written, so its IR checks failed for want of a figure. Its
-other checks passed: SLVT 0.4% (slice) and 0.1% (top) of the final cells,
-slice utilization 53.6% at 1.60:1, and channels of 9.912 um.
+``make check-targets``, run after both levels' reports were written,
+passed every target. It adds the top's worst drop at every slice to the
+slice's own, at 1.25 times peak power::
+
+    PASS  IR top VDD: 11.73 mV (1.68%), 9.38 mV at peak (limit 3% of 0.7 V, 21.0 mV, at 1.25 times peak power)
+    PASS  IR u_slice0 VDD: 15.14 mV (2.16%): slice 2.73 mV and top 9.38 mV at peak (limit ...)
+    PASS  SLVT share dce_slice: 0.4% of 49735 cells (RVT 44867, LVT 4670, SLVT 198) (limit at most 28%)
+    PASS  SLVT share dce_top: 0.1% of 66917 cells (RVT 58885, LVT 7943, SLVT 89) (limit at most 28%)
+    PASS  slice utilization: 53.6% of a 206.1 x 128.8 um core, fill left out, unknown masters: none (limit target 52%, 49 to 55%)
+    PASS  slice aspect: 1.60:1 (limit target 1.6:1, 1.44 to 1.76)
+    PASS  channel u_slice0-u_slice1: 9.912 um (limit more than 0, at most 10 um)
+
+The script takes sign-off's single worst drop of each level for both rails,
+so the VSS figures repeat the VDD ones and are an upper bound.

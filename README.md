@@ -8,37 +8,41 @@ record per chunk. Four shared decoders feed four identical hardened slices of
 copy units and tile banks. The engine is built in ASAP7 for 850 MHz at the slow
 corner, with 46 SRAM macros.
 
-![Placed top level: four slices around the band](doc/images/dce_top_placed.png)
+![Routed top level: four slices around the band](doc/images/dce_top_routed.png)
 
-The picture is the placed top level (run `place-6` in `runs/`, placed again
-after the scan-port constraint fix), made by `make pictures readme-picture`.
+The picture is the routed top level of run `route-top-8`, with the slices
+drawn as their abstracts, made by `make pictures readme-picture`.
 
 ## State
 
-The design is **not signed off**. Both levels are routed, with GDS, and the
-power grid is sized from a current model of the peak run. Sign-off has passed
-its placement, electrical, slack, routing and clock groups on the routed
-slice; the rest of the sign-off checks have not been run in full on either
-level. The project's own scripts for scan shift, four-state simulation, flat
-timing and the remaining targets run from `make`; the top's scan shift and a
-0.3 ps hold miss in flat timing are open. RTL freeze has not been declared. The figures below come from the
-commits up to the one that adds this README; `runs/runs.rst` names each run.
+The design is **not signed off**. RTL freeze is declared (the specification's
+last section). Both levels are routed, with GDS, and sign-off has run every
+check on both. The slice's whole run ends in SIGNOFF PASS. The top's whole
+run ended with its size check open, as listed in `signoff/pending`, and two
+failures that each passed in a run of its own afterwards: rtl, once the
+decoders' registers were listed as moved (the project's equivalence check
+proves the final top netlist equal to the RTL), and levels, which had found
+no passing slice run because the slice's final run was still going. A
+whole top run on the same files has not been made since. The figures come
+from the layouts of `route-8` (slice) and `route-top-8` (top), built from
+the files of commit `add8169`, which later commits leave unchanged, and from
+the runs named in the table. `runs/full_signoff.rst` gives the sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | 1,176 ps with 5% OCV | slice setup +31.2 ps, hold +9.6 ps (sign-off); top core_clk setup +119.0 ps, hold +8.4 ps at FF (flow) | `route-6`, `route-top-3` |
-| Sustained throughput | at least 10 bytes per cycle | 10.55 bytes per cycle (`output_bytes_per_kcycle` 10,553) | bench `test=sustained` |
-| Slice utilization and aspect | about 52% at 1.6:1 | 54% routed, 206.1 x 128.8 um | `route-6` |
-| Channels between slices | at most 10 um | 9.9 um | `place-6` |
-| SLVT share | at most 28% per level | slice 3.0%, top 6.5% | first synthesis, `runs/synthesis.rst` |
-| Scan chains | at most 700 flip-flops | 16 slice chains of about 625, 24 top core chains of about 640 | `place-6` |
-| Static IR drop at peak power (3% at 1.25 x split 0.5% slice, 1.9% top) | 0.5% slice, 1.9% top | 0.42% slice, 1.27% top, placed layouts, estimate | `ir-2` in `doc/power_grid.rst` |
-| Cells | slice 24,000 planned (size check 72,000), top 17,000 planned (size check 51,000) | slice 43,400, top 55,900 logic cells | `runs/synthesis.rst` |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 24 and 17, top 25 and 19 | sign-off mutants |
-| Flat timing, top with four slices | no negative slack | setup +40.2 ps at SS, hold -0.3 ps at FF (a scan input of the top) | `runs/flat_timing.rst` |
-| Scan shift on the final netlist | every chain | slice: 16 chains pass; top: not yet run from `make` | `runs/scan_xprop.rst` |
-| No unknown control output after reset | none | none in ten runs from an all-unknown start | `runs/scan_xprop.rst` |
-| BIST on the final netlist | pass | not run (sign-off's gate-level simulation) | open |
+| Core clock at SS, routed and extracted | 1,176 ps with 5% OCV | sign-off: slice setup +45.7 ps, hold +3.1 ps; top setup +80.7 ps, hold +15.8 ps | sign-off of `route-8`, `route-top-8` |
+| Flat timing, top with four slices | no negative slack | setup +44.8 ps at SS, hold +7.7 ps at FF, both modes | `make flat-timing` |
+| Sustained throughput | at least 10 bytes per cycle | 10.56 bytes per cycle (`output_bytes_per_kcycle` 10,558) | bench `test=sustained` |
+| Slice utilization and aspect | about 52% at 1.6:1 | 53.6% of a 206.1 x 128.8 um core, 1.60:1 | `make check-targets` |
+| Channels between slices | at most 10 um | 9.912 um | `make check-targets` |
+| SLVT share | at most 28% per level | slice 0.4%, top 0.1% of the final cells | `make check-targets` |
+| Scan chains | at most 700 flip-flops | 64 slice chains of 624 or 625, 24 top core chains of 611 or 612, the fabric chain of 140 | `make scan-sim` |
+| Static IR drop at 1.25 x peak power | 3% per rail, slice and top added | 2.16% at every slice (slice 2.73 mV and top 9.38 mV at peak), top alone 1.68% | `make check-targets` on sign-off's drops |
+| Cells | slice 24,000 planned (size check 72,000), top 17,000 planned (size check 51,000) | slice 43,634, top 53,182 logic cells | synthesis (`cells.rpt`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 26 and 17 (24 of 30 by the top bench alone), top 28 and 19 | sign-off mutants |
+| Scan shift on the final netlist | every chain | all 16 slice chains; all 89 top chains, then a chunk after the cold reset | `make scan-sim` |
+| No unknown control output after reset | none | none in ten runs from an all-unknown start | `make xprop-sim` |
+| BIST through the TAP on the final netlist | pass | passes on the slice's and the top's final netlists, from three random starts and all ones | sign-off gate-level simulation |
 
 ## Use
 
@@ -52,6 +56,7 @@ step.
 |---|---|
 | `bash .ci/run` | The test command: everything CI runs (`make ci`) |
 | `make sim` | Every bench run on the RTL, with Verilator |
+| `make unit` | The unit benches of the decoder, the slice and the top's units |
 | `make model-test` | The reference model's self-test |
 | `make cases` | Regenerate the bench's cases from the reference model |
 | `make synth` | Synthesize both levels |
@@ -62,6 +67,7 @@ step.
 | `make signoff` | Every level from the RTL to GDS, the whole sign-off of each, then the own scripts |
 | `make scan-sim xprop-sim flat-timing check-targets` | The project's own scan, four-state, flat-timing and target checks ([doc/test.rst](doc/test.rst)) |
 | `make signoff-bench` | Sign-off's bench check on both levels |
+| `make pictures readme-picture` | Pictures of the placed and routed layouts |
 
 ## Documents
 
@@ -70,14 +76,31 @@ step.
 - [Floorplan](doc/floorplan.rst), [power grid](doc/power_grid.rst) and
   [integration notes](doc/integration.rst)
 - [Design review](doc/design_review.rst)
-- [Bench runs](tb/README.rst) and [bench cases](tests/cases/README.rst)
+- [Bench runs](tb/README.rst), [tests](doc/test.rst) and
+  [bench cases](tests/cases/README.rst)
 - [Run records](runs/runs.rst)
 
 ## Open items
 
-Every known miss stands in `signoff/pending` with its figure and cause. The
-main ones are the top's size against the planned 17,000 cells, the mutant
-scores below the bar, the top's routing markers at the slice pins, a 0.3 ps
-hold miss in flat timing, the top's scan shift, and the sign-off checks that
-have not run yet on the routed levels (gate-level simulation, equivalence of
-the routed netlists, crossings, DRC, LVS, power and IR).
+- The top holds 53,182 logic cells (53,172 by sign-off's count) against the size check's 51,000, after
+  duplicated and constant state was removed. The four decoders take about
+  34,000 of them (`dce_top:size` in `signoff/pending`).
+- The peak run's window is the burst of cycles in which 12 or 13 tiles are
+  in flight, but whether every copy unit copies throughout it cannot be seen
+  at the ports (`peak_window`).
+- The slice reaches 26 of 30 mutants only with its port testbench, an extra
+  bench of its sign-off configuration. At a release only the design's own
+  bench counts, which catches 24 of 30.
+- The decoder unit bench lists two cases whose per-chunk overhead exceeds
+  the bench's 100 cycles, and the slice unit bench one case whose copies end
+  late when every tile is busy ([doc/test.rst](doc/test.rst)).
+- Sign-off lists the cold reset `core_por_n` as a crossing that it does not
+  verify: synthesis merged the reset synchronizers' test-mode bypass into
+  gates that still reach the core's flops, although their output does not
+  depend on it in functional mode.
+- The slice's hold slack is +3.1 ps at FF on an input port, against its own
+  zero-hold budget; flat timing with the top's drivers reads +7.7 ps.
+- The top's rtl and levels checks passed in runs of their own after its
+  whole run; a whole run of the top that ends OPEN has not been made. DRC
+  ran, as sign-off samples it, on 55 of the slice's 273 windows and 310 of
+  the top's 1,548.
