@@ -2,6 +2,7 @@
   "top": "dce_slice",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/reset_bypass.sv",
     "rtl/common/sram_rf_128x64.sv",
     "rtl/common/sram_sp_256x64.sv",
     "rtl/slice/bank_xbar.sv",

@@ -2,6 +2,7 @@
   "top": "dce_top",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/reset_bypass.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_rf_128x64.sv",
     "rtl/common/sram_rf_64x64.sv",

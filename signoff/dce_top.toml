@@ -190,10 +190,11 @@ modes = ["func"]
 reason = "the warm reset pin enters a two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["core_por_n"]
+to = ["u_reset.u_por_sync.stage1"]
 modes = ["func"]
-reason = "the cold reset pin enters a two-flop synchronizer. Its only other path is the test-mode bypass of the reset synchronizers, which synthesis merged into AND and OA222 gates with the reset controller's hold flags; with test_mode at 0 their output no longer depends on core_por_n, but the structure still reaches the core's flops"
+reason = "the cold reset pin enters a two-flop synchronizer; its test-mode bypasses are kept apart as their own cells, closed with test_mode at 0"
 
 [[crossing]]
 scheme = "other"
@@ -201,7 +202,3 @@ from = ["jtag_trst_n"]
 modes = ["func"]
 reason = "TRST resets the TAP's flops asynchronously. The integration notes require its release with TMS high, which holds the controller in Test-Logic-Reset, so a release near a TCK edge leaves every flop at its reset value"
 
-# Decoder registers that the rtl check cannot pair by name
-[[retimed]]
-registers = ["g_decoder[*].u_decoder.*"]
-reason = "the table builder's two-dimensional slot and pick arrays come out of synthesis under other names than the rtl check gives them, so 1,088 registers found no partner and those that read them could not be matched; the project's equivalence check proves the final top netlist equal to the RTL with registers paired freely (make equiv-top on build/dce_top/final.v)"

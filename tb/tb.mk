@@ -5,7 +5,9 @@ TB_BUILD   := $(BUILD)/tb
 TB_JOBS    ?= 4
 TB_RTL     := $(wildcard rtl/common/*.sv) $(wildcard rtl/decoder/*.sv) $(wildcard rtl/slice/*.sv) \
               $(wildcard rtl/top/*.sv) $(wildcard models/*.v) \
-              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 TB_SOURCES := tb/dce_tb.sv
 TB_BINARY  := $(TB_BUILD)/obj/dce_tb
 TB_RUNS    := sustained peak limits errors matches600 backpressure core_reset fabric_reset bist regs

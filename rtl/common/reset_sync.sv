@@ -17,6 +17,14 @@ module reset_sync (
   end
 
   // Bypass in test mode so the scan chains see the reset pin
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The bypass is kept as its own cells, so that with test_mode at 0 the pin
+  // reaches nothing beyond the first stage.
+  (* dont_touch = "true" *)
+  reset_bypass u_bypass (
+    .test_mode (test_mode),
+    .test_rst_n(rst_in_n),
+    .func_rst_n(stage2),
+    .rst_out_n (rst_out_n)
+  );
 
 endmodule

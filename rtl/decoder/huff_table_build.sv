@@ -71,7 +71,9 @@ module huff_table_build (
   // picked symbol
   logic         pick_valid_q;
   logic [7:0]   pick_symbol_q;
-  logic [15:1]  pick_select_q [2];
+  // Flat vectors, entry a * 15 + len - 1 for each alphabet and length, so that
+  // every register keeps the same name in the netlist
+  logic [29:0]  pick_select_q;
 
   // table write, held while the running chunk still uses its slot
   logic         write_q;
@@ -82,7 +84,7 @@ module huff_table_build (
   logic         write_go;
 
   // per alphabet and length: a count, then the first offset, then the end offset
-  logic [8:0]   slot_q [2][1:15];
+  logic [269:0] slot_q;
 
   logic         scanning;
   logic         skip;
@@ -189,7 +191,7 @@ module huff_table_build (
     current = '0;
     for (int a = 0; a < 2; a++) begin
       for (int len = 1; len <= 15; len++) begin
-        current = current | ({9{pick_select_q[a][len]}} & slot_q[a][len]);
+        current = current | ({9{pick_select_q[15*a+len-1]}} & slot_q[9*(15*a+len-1) +: 9]);
       end
     end
   end
@@ -246,7 +248,7 @@ module huff_table_build (
       pick_symbol_q <= {data_beat_q[2:0], position};
       for (int a = 0; a < 2; a++) begin
         for (int len = 1; len <= 15; len++) begin
-          pick_select_q[a][len] <= data_beat_q[3] == 1'(a) && length == 4'(len);
+          pick_select_q[15*a+len-1] <= data_beat_q[3] == 1'(a) && length == 4'(len);
         end
       end
     end
@@ -254,7 +256,7 @@ module huff_table_build (
 
   // take the codes of each length from the code space left, in canonical order
   // Space beyond 512 codes outlasts any count, so it is kept at 512.
-  assign head         = slot_q[0][1];
+  assign head         = slot_q[8:0];
   assign over         = 10'(head) > space_q;
   assign space_left   = space_q - 10'(head);
   assign space_next   = space_left[9:8] != 2'd0 ? 10'd512 : {space_left[8:0], 1'b0};
@@ -352,17 +354,15 @@ module huff_table_build (
     for (int a = 0; a < 2; a++) begin
       for (int len = 1; len <= 15; len++) begin
         if (rotate_q[a]) begin
-          if (len < 15) begin
-            slot_q[a][len] <= slot_q[a][len+1];
-          end else if (a == 0) begin
-            slot_q[a][len] <= slot_q[1][1];
+          if (15*a+len < 30) begin
+            slot_q[9*(15*a+len-1) +: 9] <= slot_q[9*(15*a+len) +: 9];
           end else begin
-            slot_q[a][len] <= tail;
+            slot_q[9*(15*a+len-1) +: 9] <= tail;
           end
         end else if (clear) begin
-          slot_q[a][len] <= '0;
-        end else if (place && pick_select_q[a][len]) begin
-          slot_q[a][len] <= current + 1'b1;
+          slot_q[9*(15*a+len-1) +: 9] <= '0;
+        end else if (place && pick_select_q[15*a+len-1]) begin
+          slot_q[9*(15*a+len-1) +: 9] <= current + 1'b1;
         end
       end
     end
@@ -405,10 +405,10 @@ module huff_table_build (
   assign tbl_wmask  = 64'hFF << {write_slot[2:0], 3'b000};
 
   // end offsets for the swap; the previous length's end has just rotated behind
-  assign literal_end      = slot_q[0][1];
-  assign literal_previous = slot_q[1][15];
-  assign token_end        = slot_q[1][1];
-  assign token_previous   = slot_q[0][15];
+  assign literal_end      = slot_q[8:0];
+  assign literal_previous = slot_q[269:261];
+  assign token_end        = slot_q[143:135];
+  assign token_previous   = slot_q[134:126];
 
   // beats arrive only into an empty register, and the count of used symbols holds
   always_ff @(posedge clk) begin
@@ -422,7 +422,7 @@ module huff_table_build (
       assert (!(write_go && {1'b0, write_offset_q} >= free_slots)) else $error("huff_table_build: write into a slot in use");
       assert (!(state_q == FILL && pick_valid_q && current >= size_q)) else $error("huff_table_build: slot outside the block");
       assert (!(state_q == PREFIX && pick_valid_q)) else $error("huff_table_build: pick left over after a pass");
-      assert (!pick_valid_q || $onehot({pick_select_q[1], pick_select_q[0]})) else $error("huff_table_build: pick of no length");
+      assert (!pick_valid_q || $onehot(pick_select_q)) else $error("huff_table_build: pick of no length");
       assert (!take || $onehot(first)) else $error("huff_table_build: pick of no symbol");
       assert (rotate_q[0] == (state_q == PREFIX || (state_q == READY && swap_step))) else $error("huff_table_build: rotation out of step");
     end

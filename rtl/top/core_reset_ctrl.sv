@@ -74,10 +74,19 @@ module core_reset_ctrl (
   end
 
   // drive the resets, straight from the pin in test mode
-  assign cold_rst_n = test_mode ? por_sync_n : !cold_hold;
-  assign rst_n = test_mode ? por_sync_n : !core_hold;
-  assign axi_rst_n = test_mode ? por_sync_n : !axi_hold;
-  assign port_rst_n = test_mode ? por_sync_n : !port_hold;
+  // Each bypass is kept apart from the hold flags, so that synthesis cannot
+  // merge the pin into the functional reset logic.
+  (* dont_touch = "true" *)
+  reset_bypass u_cold_bypass (.test_mode(test_mode), .test_rst_n(por_sync_n), .func_rst_n(!cold_hold), .rst_out_n(cold_rst_n));
+
+  (* dont_touch = "true" *)
+  reset_bypass u_core_bypass (.test_mode(test_mode), .test_rst_n(por_sync_n), .func_rst_n(!core_hold), .rst_out_n(rst_n));
+
+  (* dont_touch = "true" *)
+  reset_bypass u_axi_bypass (.test_mode(test_mode), .test_rst_n(por_sync_n), .func_rst_n(!axi_hold), .rst_out_n(axi_rst_n));
+
+  (* dont_touch = "true" *)
+  reset_bypass u_port_bypass (.test_mode(test_mode), .test_rst_n(por_sync_n), .func_rst_n(!port_hold), .rst_out_n(port_rst_n));
   assign in_reset = core_hold;
 
 endmodule

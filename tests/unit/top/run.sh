@@ -16,10 +16,14 @@ declare -A sources=(
   [tb_jtag_tap]="top/jtag_tap.sv"
 )
 
+# kit cells of the reset bypass
+cell_dir="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
+cell_models=("$cell_dir/asap7sc7p5t_AO_RVT_TT_201020.v" "$cell_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v")
+
 passed=0
 failed=0
 for bench in ${BENCHES:-tb_core_reset tb_ahb_regs tb_stream_in tb_write_engine tb_jtag_tap}; do
-  files=("$rtl/common/reset_sync.sv" "$rtl/common/sync_bit.sv")
+  files=("$rtl/common/reset_bypass.sv" "$rtl/common/reset_sync.sv" "$rtl/common/sync_bit.sv" "${cell_models[@]}")
   for source in ${sources[$bench]}; do
     files+=("$rtl/$source")
   done
