@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 17,000 cells of the top's own logic
-cells = 34000
+# Ceiling at twice the top's planned size. The first estimate of 17,000 cells was
+# corrected at RTL freeze to the synthesized 53,000 (four one-symbol-a-cycle decoders
+# of about 8,500 cells each and 19,000 cells of band logic).
+cells = 106000
 
 # IR drop per rail at the peak run's power. The specification allows 3% at 1.25 times that power
 # for the top and a slice added together, shared as 2.375% here and 0.625% in the slice.
@@ -81,3 +83,10 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_output_bytes_per_kcycle"
 min = 10000
+
+# Outline at RTL freeze: four slices at 52% utilization and 1.6:1 (27,360 um2 of core
+# each), the 10 um channel between the slices of a row, and the 95.85 um band that the
+# staging SRAMs set, about 431 x 361 um
+[[goal]]
+figure = "die_area_um2"
+max = 155600
