@@ -24,7 +24,7 @@ TOP := $(BUILD)/dce_top
 ABSTRACT := $(SLICE)/abstract
 
 .PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top place \
-	cts-slice route-slice finish-slice cts-top route-top finish-top handoff \
+	cts-slice route-slice finish-slice cts-top route-top finish-top \
 	pictures check-floorplan check-floorplan-slice check-floorplan-top
 floorplan-slice: $(SLICE)/floorplan.odb
 place-slice: $(SLICE)/place.odb
@@ -237,21 +237,6 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds $(ABSTRACT)/dce_slice.lef $(FLOW_DIR)/scripts/merge_gds.py
 	$(call merge_gds,$<,dce_top,$(CELL_LEFS) $(TOP_MACRO_LEFS),$(SLICE)/final.gds,$(TOP)/logs/gds.log)
-
-# hand-off: layouts, abstract, views, netlists, parasitics and constraints of both levels
-HANDOFF := $(BUILD)/handoff
-handoff: finish-slice finish-top
-	rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/dce_slice $(HANDOFF)/dce_top
-	cp $(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.sdc \
-	  $(ABSTRACT)/dce_slice.lef $(ABSTRACT)/dce_slice_ss.lib $(ABSTRACT)/dce_slice_ff.lib \
-	  $(ABSTRACT)/dce_slice_tt.lib $(filter %/dce_slice.func.sdc %/dce_slice.shift.sdc \
-	  %/dce_slice.common.sdc %/kit.sdc,$(SLICE_SDC_FILES)) $(HANDOFF)/dce_slice/
-	cp $(TOP)/final.gds $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc \
-	  $(filter %/dce_top.func.sdc %/dce_top.shift.sdc %/dce_top.common.sdc %/kit.sdc,$(TOP_SDC_FILES)) \
-	  $(HANDOFF)/dce_top/
-	cd $(HANDOFF) && sha256sum dce_slice/* dce_top/* > SHA256SUMS
-	@echo "hand-off in $(HANDOFF)"
 
 # layout pictures, drawn by OpenROAD from the DEF
 pictures: $(SLICE)/place.png $(TOP)/place.png
