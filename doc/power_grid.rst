@@ -58,13 +58,71 @@ The script takes these steps:
 #. It sums the blocks per region of the floorplan, multiplies by 1.25 and
    divides by the supply to give the current and its density.
 
-The power of the register files and SRAMs rests on the kit's typical-only
-models and the specification's figures, so every figure below that includes
-them is an estimate. The figures come from run ``power-1``, on netlists synthesized from
-the RTL with 16 scan chains a slice (peak window 1,049 to 1,167 ns, 100
-core cycles). Every
-register of the synthesized netlists took its RTL activity (9,989 in the
-slice, 15,333 at the top).
+The figures come from run ``power-1``, on netlists synthesized from the RTL
+with 16 scan chains a slice (peak window 1,049 to 1,167 ns, 100 core
+cycles). Every register of the synthesized netlists took its RTL activity
+(9,989 in the slice, 15,333 at the top).
+
+SRAM power figures
+~~~~~~~~~~~~~~~~~~
+
+The power of each SRAM and register file is the specification's figure at
+one access a cycle. These figures are estimates in the specification, not
+characterized values, and the kit's models of these macros give typical
+timing and power only (*Maar-DCE specification*, section Memories). Every
+figure in this document that rests on them, or on the macros' typical-only
+timing, is therefore an estimate. In the tables below such a row or column
+is marked "estimate". That holds for every figure of sign-off's power and
+static drop as well, because sign-off adds the same SRAM figures.
+
+The access rate is the share of the core clock edges in the peak window at
+which the macro's access strobe is asserted (``ce_in``, or ``ren_in`` and
+``wen_in`` of a register file, where a read and a write in one cycle count
+as two accesses). The figure at that rate is capped at one access a cycle.
+The rates below are those of run ``power-1`` for ``u_slice0`` and the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Figure at one access a cycle (mW, estimate)
+     - Access rate in the peak window
+     - Figures at those rates (mW, estimate)
+   * - ``fakeram_256x64``
+     - Tile banks
+     - 8 a slice
+     - 3.0
+     - 49 to 56%
+     - 12.50
+   * - ``fakeregfile_128x64``
+     - Offset queues
+     - 2 a slice
+     - 2.0
+     - 4% on average
+     - 0.16
+   * - ``fakeram7_256x256``
+     - Staging buffer
+     - 2
+     - 7.0
+     - 49 to 50%
+     - 6.93
+   * - ``fakeregfile_64x64``
+     - Decoder tables
+     - 4
+     - 1.5
+     - 64 to 91%
+     - 4.60
+
+The current model writes the rate of every macro instance, for each slice
+instance and the top, to ``build/power/macro_access.csv`` (columns
+``level``, ``instance``, ``master``, ``accesses``, ``edges``, ``rate``,
+``figure_mw`` and ``figure_at_rate_mw``) and prints the lowest and highest
+rate of each macro type. Run ``power-1`` came before that file. To refresh
+the table from a new peak run, run the whole model again (``make synth-slice
+synth-top`` and then ``python3 scripts/current_model.py``) and copy the
+ranges from that file, with the run's name.
 
 Blocks of a slice
 ~~~~~~~~~~~~~~~~~
@@ -78,18 +136,18 @@ slice grid is sized on it.
    * - Block
      - Cells
      - Liberty (mW)
-     - SRAM figure at its rate (mW)
-     - SRAM figure in full (mW)
+     - SRAM figure at its rate (mW, estimate)
+     - SRAM figure in full (mW, estimate)
      - Sign-off's sum (mW)
      - Current at 1.25x (mA)
-   * - Banks, 8 ``fakeram_256x64``, 49 to 56% busy
+   * - Banks, 8 ``fakeram_256x64``, 49 to 56% busy (estimate)
      - 52
      - 12.95
      - 12.50
      - 24.00
      - 36.95
      - 66.0
-   * - Offset queues, 2 ``fakeregfile_128x64``
+   * - Offset queues, 2 ``fakeregfile_128x64`` (estimate)
      - 1,134
      - 0.61
      - 0.16
@@ -124,7 +182,7 @@ slice grid is sized on it.
      -
      - 0.91
      - 1.6
-   * - Slice
+   * - Slice (estimate)
      - 43,632
      - 21.52
      - 12.66
@@ -141,18 +199,18 @@ Blocks of the top
    * - Block
      - Cells
      - Liberty (mW)
-     - SRAM figure at its rate (mW)
-     - SRAM figure in full (mW)
+     - SRAM figure at its rate (mW, estimate)
+     - SRAM figure in full (mW, estimate)
      - Sign-off's sum (mW)
      - Current at 1.25x (mA)
-   * - Staging, 2 ``fakeram7_256x256``, 49 to 50% busy
+   * - Staging, 2 ``fakeram7_256x256``, 49 to 50% busy (estimate)
      - 768
      - 4.46
      - 6.93
      - 14.00
      - 18.46
      - 33.0
-   * - Decoder tables, 4 ``fakeregfile_64x64``, 64 to 91% busy
+   * - Decoder tables, 4 ``fakeregfile_64x64``, 64 to 91% busy (estimate)
      - 34
      - 7.21
      - 4.60
@@ -180,7 +238,7 @@ Blocks of the top
      -
      - 1.68
      - 3.0
-   * - Top's own logic
+   * - Top's own logic (estimate)
      - 55,419
      - 20.44
      - 11.53
@@ -204,12 +262,12 @@ between them, and every other block lies in the east half. The band is
      - Sign-off's sum (mW)
      - Current at 1.25x (mA)
      - Density at 1.25x (A/mm2)
-   * - Slice bank rows (west half)
+   * - Slice bank rows (west half, estimate)
      - 8,655
      - 36.95
      - 66.0
      - 7.62
-   * - The banks' own footprint
+   * - The banks' own footprint (estimate)
      - 5,618
      - 36.95
      - 66.0
@@ -219,22 +277,22 @@ between them, and every other block lies in the east half. The band is
      - 1.44
      - 2.6
      - 0.56
-   * - Slice east half
+   * - Slice east half (estimate)
      - 13,269
      - 11.13
      - 19.9
      - 1.50
-   * - Slice
+   * - Slice (estimate)
      - 26,539
      - 49.52
      - 88.4
      - 3.33
-   * - Band
+   * - Band (estimate)
      - 40,747
      - 40.44
      - 72.2
      - 1.77
-   * - Engine
+   * - Engine (estimate)
      - 151,625
      - 230.02
      - 410.7
@@ -252,9 +310,9 @@ for the slice, and each instance's own figure at the top.
    :header-rows: 1
 
    * - Instance
-     - Liberty (mW)
-     - SRAM figure at its rate (mW)
-     - Sign-off's sum (mW)
+     - Liberty (mW, estimate)
+     - SRAM figure at its rate (mW, estimate)
+     - Sign-off's sum (mW, estimate)
    * - ``u_slice0``
      - 21.52
      - 12.66
@@ -288,10 +346,47 @@ and its 1.5 mW figure.
 Sign-off's own figure comes from a simulation of the final netlist with
 extracted parasitics, over the same window of the peak run. On the routed
 slice of ``route-8`` it gave 53.4 mW, of which 40.1 mW are the SRAMs'
-figures, against the model's 49.5 mW: the model is 7% low, well inside the
-factor of 1.25 that the grid is sized for. Its static drop at that power
-was 0.39% on VDD and 0.34% on VSS against the slice's 0.5%
-(``runs/full_signoff.rst``).
+figures, against the model's 49.5 mW. The model is therefore 7% low. On the
+routed top of ``route-top-8`` sign-off gave 46.2 mW for the top's own logic,
+against the model's 40.4 mW, so the model is 12% low there. All four figures
+are estimates, because they rest on the SRAM figures.
+
+The factor of 1.25 is not a margin for this error. It is the IR case of the
+specification, whose static limit of 3% per rail applies at 1.25 times the
+peak run's power. Sign-off's limits at peak power (IR budget, below) are
+that budget divided by 1.25, so none of the factor is left for the model.
+The model's error must instead fit in the IR margin that is left, the
+level's limit less the measured drop. Static drop grows in proportion to
+the power, so you can compare the two directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Model low by
+     - Drop at sign-off's peak power (estimate)
+     - Limit at peak power
+     - Margin left
+     - Drop may grow by
+   * - Slice, ``route-8``
+     - 7%
+     - 0.39% (2.73 mV), ``VDD``
+     - 0.5% (3.50 mV)
+     - 0.77 mV
+     - 28%
+   * - Top, ``route-top-8``
+     - 12%
+     - 1.34% (9.38 mV), ``VDD``
+     - 1.9% (13.30 mV)
+     - 3.92 mV
+     - 42%
+
+Both errors fit in the margin left, the slice's with less room (7% of 28%).
+The drops are sign-off's, at its own power, so they already include the
+error of these runs. Note that the top's
+analysis of ``route-top-8`` charges the four slice instances with no power
+(Drop maps, below), so its drop and its margin leave out the slices'
+current.
 
 IR budget
 ---------
@@ -397,7 +492,8 @@ over a load of density J, drops J p (R / w) L^2 / 8 in its middle. The sheet
 resistances are the platform's values at minimum width: 1.27 (M1), 0.83
 (M2), 0.46 (M5), 0.38 (M6) and 0.40 (M7) ohm a square. M8 and M9 are taken
 at 0.4 ohm a square, as sign-off reads them. Densities are those of the
-current model at 1.25 times peak power.
+current model at 1.25 times peak power. They include the SRAM figures, so
+the densities and every drop derived from them are estimates.
 
 The slice's hardest place is under its two reserved M6 stripes, which are
 21.5 um high and hold no slice strap. A VDD and VSS pair lies 0.4 um from
@@ -440,7 +536,8 @@ The estimate is at 1.25 times peak power, against the budgets of 4.38 and
 the instance power of the peak activity and each SRAM's and slice's power
 as above, against sign-off's limits of 3.50 and 13.30 mV. The estimate
 times 0.8 compares with the measured drop. The placed levels are those of
-run ``ir-2``, built with this grid from the netlists of ``power-1``.
+run ``ir-2``, built with this grid from the netlists of ``power-1``. The
+measured drops rest on the SRAM figures too, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -530,6 +627,72 @@ It prints the drop of each rail and each set of feed points, and fails when
 one is over its level's limit. ``--reuse`` skips the simulation and the
 power of the last run.
 
+Drop maps
+---------
+
+The maps show sign-off's static drop of each rail at 1.25 times the peak
+run's power, the case in which the specification's limit of 3% applies. The
+slice's map is the slice's own analysis scaled by 1.25. The top's map is the
+top's analysis, and inside each slice outline it holds the slice's own drop,
+placed and mirrored as that instance is, added to the top's drop at the
+instance and scaled by 1.25. The drop of ``VSS`` is its rise. Grey marks
+places without a node of the rail, such as the macros.
+
+``make check-targets`` adds the top's worst drop, wherever it lies, to the
+slice's worst drop for every instance. On ``route-8`` and ``route-top-8``
+that gives 15.14 mV (2.16%), an upper bound of the slices' figures below.
+
+To write the maps and the table again after a sign-off run, give the run's
+name:
+
+.. code-block:: sh
+
+   make ir-maps IR_RUN="route-8 and route-top-8"
+
+The script ``scripts/ir_maps.py`` reads the ``ir/`` folder (each rail's
+voltages, analysis script and log) and ``report.json`` of
+``build/signoff/dce_slice`` and ``build/signoff/dce_top``, and the slices'
+placements in ``build/dce_top/final.def``. It writes
+``doc/images/ir_*.png`` and ``doc/ir_table.rst``. It fails on a missing
+file, a line without a number, a node outside the die, a slice without a
+placement, and a worst drop that differs from the analysis log.
+
+The figures below come from copies of the sign-off outputs of ``route-8``
+and ``route-top-8``.
+
+.. figure:: images/ir_slice_vdd.png
+   :width: 100%
+
+   ``VDD`` of the slice at 1.25 times peak power, ``route-8``
+
+.. figure:: images/ir_slice_vss.png
+   :width: 100%
+
+   ``VSS`` of the slice at 1.25 times peak power, ``route-8``
+
+.. figure:: images/ir_top_vdd.png
+   :width: 100%
+
+   ``VDD`` of the top and its slices at 1.25 times peak power, ``route-8``
+   and ``route-top-8``
+
+.. figure:: images/ir_top_vss.png
+   :width: 100%
+
+   ``VSS`` of the top and its slices at 1.25 times peak power, ``route-8``
+   and ``route-top-8``
+
+.. include:: ir_table.rst
+
+The instance power of the top's sign-off in ``route-top-8`` is 0.0 W for
+each slice, and so is what its drop analysis charges them with. The top's
+drop at a slice, 0.04 to 0.18 mV at peak power, therefore leaves out the
+slices' own 53.4 mW each. The analysis of the placed levels, which charges
+them, read 2.2 mV over a slice (run ``ir-2``, Drop per level, above). Until
+a sign-off run of the top charges the slices, the slices' rows of the table
+understate their drop. The sum of ``make check-targets`` is larger, but it
+rests on the same analysis of the top.
+
 Known limits
 ------------
 
@@ -538,5 +701,5 @@ because the activity behind the clock gates that synthesis infers is not in
 the RTL. The power of the clock pins is therefore an upper bound. Gates take
 an activity propagated from their inputs, not a simulated one, and carry no
 glitches. The regions assume that each block stays where the floorplan puts
-it. Sign-off's own power of the final netlist has not yet been compared with
-the model, and the drop has been measured on placed layouts only.
+it. Sign-off's power of the final netlists has been compared with the model
+on ``route-8`` and ``route-top-8`` only (Comparison with sign-off, above).

@@ -91,7 +91,8 @@ def build_bench(work):
                           if name.endswith(".sv"))
     sources += sorted(os.path.join("models", name) for name in os.listdir(os.path.join(ROOT, "models"))
                       if name.endswith(".v"))
-    sources.append(os.path.join(PLATFORM, "verilog", "stdcell", "asap7sc7p5t_SEQ_RVT_TT_220101.v"))
+    for cells in ["asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v"]:
+        sources.append(os.path.join(PLATFORM, "verilog", "stdcell", cells))
     newest = max(os.path.getmtime(os.path.join(ROOT, name)) for name in sources + [wrapper])
     if os.path.exists(binary) and os.path.getmtime(binary) > newest:
         log(f"bench is up to date: {binary}")
@@ -470,6 +471,30 @@ def macro_rates(instances, bits):
     return rates
 
 
+# accessed cycles and access rate of every SRAM and register file in the window
+def write_access(work, report):
+    edges = report.get("edges")
+    if not edges:
+        raise SystemExit("current_model: the model has no count of clock edges, run it again without --reuse")
+    out_file = os.path.join(work, "macro_access.csv")
+    with open(out_file, "w") as out:
+        out.write("level,instance,master,accesses,edges,rate,figure_mw,figure_at_rate_mw\n")
+        for tag, level in report["levels"].items():
+            for name, (master, rate) in sorted(level["macros"].items()):
+                # a register file counts a read and a write in the same cycle as two accesses
+                out.write(f"{tag},{name},{master},{round(rate * edges)},{edges},{rate:.4f},"
+                          f"{MACRO_MW[master]:.2f},{MACRO_MW[master] * min(rate, 1.0):.3f}\n")
+    log(f"access rates of the macros in {out_file}")
+    print(f"{'level':10} {'master':20} {'macros':>6} {'min rate':>9} {'max rate':>9}")
+    for tag, level in report["levels"].items():
+        by_master = {}
+        for master, rate in level["macros"].values():
+            by_master.setdefault(master, []).append(rate)
+        for master, rates in sorted(by_master.items()):
+            print(f"{tag:10} {master:20} {len(rates):6d} {min(rates):9.3f} {max(rates):9.3f}")
+    print()
+
+
 def port_names(netlist_file, module):
     names = []
     with open(netlist_file) as text:
@@ -545,6 +570,7 @@ def main():
         regions(report)
     else:
         report = build_model(options, work)
+    write_access(work, report)
     estimate(report)
     with open(os.path.join(work, "current_model.json"), "w") as out:
         json.dump(report, out, indent=1)
@@ -579,7 +605,7 @@ def build_model(options, work):
 
     # activity per slice instance and for the top's own logic
     jobs = []
-    report = {"window_ns": [start, end], "cycles": cycles, "levels": {}}
+    report = {"window_ns": [start, end], "cycles": cycles, "edges": samples, "levels": {}}
     slice_ports = port_names(slice_netlist, "dce_slice")
     top_ports = port_names(top_netlist, "dce_top")
     for instance in SLICES:
