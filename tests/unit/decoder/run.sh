@@ -6,10 +6,15 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD:-$root/build}/decoder
 cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# Cases that fail and stay in as misses. Both exceed the bench's per-chunk
-# overhead of 100 cycles over the symbol count, model_full by up to 254 cycles
-# on chunks of 730 to 1,032 symbols and case_peak0 by up to 226 on chunks of
-# about 120 symbols. The cause has not been traced.
+# Cases that fail and stay in as misses. Both exceed the bench's allowance of
+# 100 cycles per chunk over the symbol count, because the next chunk's table
+# is not ready when the current chunk stops. In model_full two consecutive
+# tables need 560 to 620 slots of the 512 in the ring, so the fill waits for
+# the running chunk to stop. Its chunk 1 takes 1,136 cycles: 90 waiting for
+# the table, 15 swapping it in, 10 to the first symbol, 951 symbols, 67 loop
+# stalls (55 on a full record queue) and 3 to lane_last. In case_peak0 a
+# build of about 320 cycles outlasts a decode of about 140. Its chunk 2 takes
+# 340 cycles: 184 waiting for the table, 15 swap, 10, 128 symbols and 3.
 listed_misses="model_full case_peak0"
 
 # generate cases, own and from the reference model

@@ -7,7 +7,12 @@ out=${BUILD:-$root/build}/slice
 cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 units_list=${COPY_UNITS_LIST:-3 4}
 
-# cases known to fail, reported apart and not counted
+# Cases known to fail, reported apart and not counted. In sustained_crowded
+# the first three chunks fill and copy at once, and the copy units lose steps
+# to bank conflicts with each other. Job 1 (4,096 bytes from 1,258 packed
+# bytes) is 672 bytes behind when its fill ends. It then takes 113 granted
+# steps, 50 refused and 5 to drain, and completes 179 cycles after the fill
+# (210 with four units) against the bench's 150.
 listed_misses="sustained_crowded"
 
 # generate cases from the reference model
