@@ -16,6 +16,17 @@ LETTER_WEIGHTS = [12, 9, 8, 8, 7, 7, 6, 6, 6, 4, 4, 3, 3, 2, 2, 2, 2, 2, 2, 1, 1
 SEPARATORS = [b" ", b", ", b". ", b"\n"]
 FIELD_CHARS = b"0123456789abcdef"
 
+# Peak case. The letters lie in one beat of the literal code lengths and the
+# literal chunks use one token symbol, to keep every table build short. The
+# near bytes of the first two waves (base, added per slice below slice 3) were
+# tuned in the peak check so that every copy unit reaches its far matches as
+# the last decoder starts its literal chunk.
+PEAK_LETTERS = b"abcdefghijklmnop"
+PEAK_FIRST = 120
+PEAK_NEAR_OFFSET = 16
+PEAK_NEAR_BYTES = [(1110, 50), (640, 50), (0, 0)]
+PEAK_LITERALS = 660
+
 
 def cumulative_zipf(count, exponent):
     total = 0.0
@@ -93,6 +104,33 @@ def long_match_chunk(rng, size=4096, first=32, run=(1, 4), length=(17, 350), nea
         if farthest < near:
             match = min(match, offset)
         pieces.append((literals, match, offset))
+        position += match
+    return model.build_from_pieces(pieces)
+
+
+def letters(rng, size):
+    return bytes(rng.choice(PEAK_LETTERS) for _ in range(size))
+
+
+def peak_copy_chunk(rng, first, near_bytes, size=4096, length=(200, 600), far=64):
+    """Literals, a near match that copies slowly, then long far matches back to back.
+
+    The near match reads two words back, so every step waits for the write of
+    the word before it. Far offsets of 64 or more never wait."""
+    pieces = [(letters(rng, first), 0, 0)]
+    position = first
+    while near_bytes > 0:
+        match = min(near_bytes, model.MAX_MATCH)
+        pieces.append((b"", match, PEAK_NEAR_OFFSET))
+        position += match
+        near_bytes -= match
+    while position < size:
+        room = size - position
+        match = min(rng.randint(*length), room)
+        if room - match < length[0]:
+            match = room
+        offset = rng.randint(far, min(position, model.MAX_OFFSET - 2))
+        pieces.append((b"", match, offset))
         position += match
     return model.build_from_pieces(pieces)
 
@@ -201,17 +239,20 @@ def case_sustained():
 
 def case_peak():
     case = Case("peak", 202)
-    matches = []
-    for number in range(32):
-        data, tokens = long_match_chunk(case.rng)
-        case.add(f"long matches {number}", data, tokens=tokens)
-        matches += [(length, offset) for run, length, offset in tokens if length]
+    rng = case.rng
+
+    # three waves of copy chunks, one chunk per slice in each
+    for wave, (near_bytes, stagger) in enumerate(PEAK_NEAR_BYTES):
+        for slice_index in range(4):
+            data, tokens = peak_copy_chunk(rng, PEAK_FIRST, near_bytes + stagger * (3 - slice_index))
+            case.add(f"copy wave {wave}, slice {slice_index}", data, tokens=tokens)
+
+    # then one literal chunk per slice, which waits for a copy unit
+    for slice_index in range(4):
+        data = letters(rng, PEAK_LITERALS)
+        case.add(f"literals, slice {slice_index}", data, tokens=literal_tokens(len(data)))
+
     print(f"  mix per chunk: {mix_line(case.results)}")
-    copied = sum(length for length, offset in matches)
-    far = sum(length for length, offset in matches if offset >= 200)
-    print(f"  mean match length {copied / len(matches):.0f} bytes, mean offset"
-          f" {statistics.mean(offset for length, offset in matches):.0f}, {100 * far / copied:.1f}% of"
-          f" match bytes at offsets of 200 or more")
     return case
 
 

@@ -1690,29 +1690,40 @@ module dce_tb;
     $display("sustained: %0d bytes in %0d cycles", out_bytes, cycles);
   endtask
 
-  // The sixteen copies overlap from the last tile command of the first wave
-  // until the first tile completes. The completion shows at the ports as the
-  // first write address a few cycles later, but the command does not show.
-  // The window is the last 100 core cycles before that completion, which
-  // lies inside the overlap as long as the decoders fill the sixteenth tile
-  // at least 100 cycles before the first copy ends.
+  // The peak case brings every copy unit to its far matches as the last
+  // decoder starts its literal chunk, and the first copy to end closes the
+  // overlap. Its tile completes and the first write address follows 14 core
+  // cycles after its last full-load cycle, so the window is the 426 cycles
+  // before that. Neither edge shows at the ports, and the peak check in
+  // tests/peak/ confirms the window with probes inside the design.
   task automatic run_peak();
+    int      lead_cycles;
+    int      window_cycles;
     realtime window_end;
     realtime window_start;
+    longint  start_ns;
+    longint  end_ns;
+    lead_cycles = 14;
+    window_cycles = 426;
     run_case("peak", 20000);
     if (n_chunks < 16 || packets_in < 16 || first_aw_time < 0) begin
       fail("peak run gave no first wave of sixteen chunks");
       return;
     end
-    window_end = first_aw_time - 4.0 * core_period;
-    window_start = window_end - 100.0 * core_period;
+    window_end = first_aw_time - lead_cycles * core_period;
+    window_start = window_end - window_cycles * core_period;
     $display("peak: sixteenth chunk in at %0.1f ns, first write address at %0.1f ns, input ended at %0.1f ns",
              packet_in_time[15], first_aw_time, last_beat_time);
     if (window_start <= packet_in_time[15])
       fail($sformatf("peak window at %0.1f ns starts before the sixteenth chunk is in (%0.1f ns)",
                      window_start, packet_in_time[15]));
-    $display("FIGURE peak_start_ns %0d", longint'(window_start));
-    $display("FIGURE peak_end_ns %0d", longint'(window_end));
+
+    // round both ends inwards to whole nanoseconds
+    start_ns = longint'($ceil(window_start));
+    end_ns = longint'($floor(window_end));
+    $display("peak: window of %0d core cycles, %0.3f to %0.3f ns", window_cycles, window_start, window_end);
+    $display("FIGURE peak_start_ns %0d", start_ns);
+    $display("FIGURE peak_end_ns %0d", end_ns);
   endtask
 
   // Append a chunk whose token stream is empty while lit_count is 5. Its
