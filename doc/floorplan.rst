@@ -7,6 +7,11 @@ scripts in ``flow/``, one folder of settings per level and shared stage
 scripts in ``flow/scripts``. The tools that run them are named in
 ``tools/``.
 
+Figures measured on the layouts come from run ``route-9`` (slice) and run
+``route-top-9`` (top), whose floorplan, placement, clock tree, routing and
+finish were built with the flow and settings of commit ``59ac3f0``. Where a
+figure comes from an earlier run, that run is named.
+
 Running the flow
 ----------------
 
@@ -28,8 +33,13 @@ contents, not their dates.
    * - ``place-slice``
      - ``build/dce_slice/floorplan.odb``
      - ``build/dce_slice/place.odb``, ``place.def``, ``reports/``
+   * - ``cts-slice``, ``route-slice``, ``finish-slice``
+     - the database of the stage before
+     - ``cts.odb``, ``route.odb``, then ``final.odb``, ``final.def``,
+       ``final.v``, ``final.spef``, ``final.sdc`` and ``final.gds`` in
+       ``build/dce_slice``
    * - ``abstract-slice``
-     - ``build/dce_slice/place.odb``
+     - ``build/dce_slice/final.odb``, ``final.spef``
      - ``build/dce_slice/abstract/dce_slice.lef``, ``dce_slice_ss.lib``,
        ``dce_slice_ff.lib``, ``dce_slice_tt.lib``
    * - ``floorplan-top``
@@ -38,12 +48,15 @@ contents, not their dates.
    * - ``place-top``
      - ``build/dce_top/floorplan.odb``
      - ``build/dce_top/place.odb``, ``place.def``, ``reports/``
+   * - ``cts-top``, ``route-top``, ``finish-top``
+     - the database of the stage before
+     - the same files in ``build/dce_top``
    * - ``place``
      - both levels
      -
    * - ``pictures``
-     - both placed DEFs
-     - ``build/dce_slice/place.png``, ``build/dce_top/place.png``
+     - the placed and final DEFs of both levels
+     - ``place.png`` and ``final.png`` of each level
    * - ``check-floorplan-slice``, ``check-floorplan-top``
      - the level's placed DEF and the settings
      - a list of checks, exit 1 on any miss
@@ -70,8 +83,8 @@ the growth that placement adds, the taps and the macros, so that the placed
 slice lands at 52% utilization. Utilization counts standard cells, taps and
 macros over the core area. The first flow run, in the planned core of
 172.8 x 108.0 um, placed at 66% with a netlist of four copy units (run
-``place-1`` in ``runs/runs.rst``). The slice now has three copy units, and its areas below
-were measured on it.
+``place-1`` in the run records). The slice now has three copy units. The
+areas below are those of ``route-9``.
 
 .. list-table::
    :header-rows: 1
@@ -79,16 +92,16 @@ were measured on it.
    * - Item
      - Area (um2)
      - Source
-   * - Standard cells after the scan swap (31,266 cells, 7,041 scan flops)
-     - 5,103
-     - floorplan of ``place-2``
-   * - Growth in placement, 4%
-     - 204
-     - ``place-1``: 5,736 to 5,961 um2 from global placement to the
-       legalized slice (3.9%)
-   * - Taps and end caps (3,247 of 0.108 x 0.27 um)
-     - 95
-     - floorplan of ``place-2``
+   * - Standard cells after the scan swap (43,663 cells, 9,989 scan
+       flip-flops)
+     - 7,289
+     - floorplan of ``route-9``
+   * - Growth in placement, 3.2% (46,059 cells)
+     - 231
+     - placement of ``route-9``
+   * - Taps and end caps (1,152 and 2,492 of 0.108 x 0.27 um)
+     - 106
+     - floorplan of ``route-9``
    * - Eight ``fakeram_256x64`` of 16.72 x 42.0 um
      - 5,618
      -
@@ -96,36 +109,38 @@ were measured on it.
      - 562
      -
    * - Sum
-     - 11,582
+     - 13,806
      -
    * - Core at 52%
-     - 22,273
+     - 26,549
      -
 
-At 1.6:1 that core is 188.8 x 118.0 um. It is rounded to 437 rows (117.99 um)
-and 3,496 sites (188.784 um), 22,275 um2. A margin of 0.216 um at the sides
-and 0.27 um at top and bottom keeps the edge rails inside the die, so the die
-is 189.216 x 118.53 um. Run ``place-3`` placed the slice at 52.0%.
+At 1.6:1 that core is 128.8 um high and 206.1 um wide. It is rounded to 477
+rows (128.79 um) and 1.6 times that, 3,816 sites (206.064 um), 26,539 um2.
+A margin of 0.216 um at the sides and 0.27 um at top and bottom keeps the
+edge rails inside the die, so the die is 206.496 x 129.33 um. The placement
+of ``route-9`` is at 52.0% of the core, at 1.60:1
+(``scripts/check_floorplan.py``).
 
-The clock tree, hold buffers and timing repair add more after placement.
-ASAP7 blocks of this size grow by 8 to 24% in cell area from the scan netlist
-to routing, the more the further they miss timing. At 24% the
-cells take 6,328 um2, which puts the routed slice at 56.6% of its core and
-the cells at 48% of the 13,081 um2 that the macros, their halos and the taps
-leave free. The first run's slice globally routed without overflow at 59% of
-its free area, so the routed slice keeps room.
+The clock tree, hold buffers and timing repair add more after placement. In
+``route-9`` the standard cells grew to 7,940 um2 (49,735 cells), 8.9% over the
+scan netlist. The routed slice is at 53.6% of its core, fill left out
+(``scripts/check_targets.py``), and its cells and taps take 40.9% of the
+19,665 um2 that the macros and their halos leave free. Its global routing
+used 22.4% of the tracks with no overflow.
 
 Macros
 ~~~~~~
 
 The slice is drawn with its port edge to the south. The west half holds the
 eight banks in two rows of four, flush with the north and south edges of the
-core, with the crossbar stripe (34 um) between the rows. A fakeram has all
+core, with the crossbar stripe (44.7 um) between the rows. A fakeram has all
 its pins on its west edge on M4, so the banks are paired: the west bank of
 each pair is placed MY and the east one R0, and both pins face one channel
-of 13.7 um between them. The two banks in the middle of a row stand back to
-back. The offset queues form the same kind of pair at the north-east corner
-of the core, with a 9.72 um channel. Macros are placed in R0, MX, MY or R180 only.
+of 18.0 um between them. The two banks in the middle of a row stand back to
+back, 0.02 um apart. The offset queues form the same kind of pair at the
+north-east corner of the core, with a 9.73 um channel. Macros are placed in
+R0, MX, MY or R180 only.
 
 .. list-table::
    :header-rows: 1
@@ -146,17 +161,22 @@ of the core, with a 9.72 um channel. Macros are placed in R0, MX, MY or R180 onl
 The macros' y positions are on the M4 track step (48 nm), so their M4 pins
 sit on tracks, and their x positions on the site grid. Each macro has a
 halo of 1 um, which also cuts the rows around it. The pin channels are
-covered by soft placement blockages: the placer keeps logic out of them, and
-repair can still put buffers there. The hold buffers for the SRAM inputs (about
-five per input, 50 ps of hold at every corner) go into these channels.
+covered by soft placement blockages. The placer keeps logic out of them, and
+repair can still put buffers there. In ``route-9``, 376 of the slice's 2,781
+hold buffers lie in these channels.
+
+The router's own check of ``route-9`` leaves two markers, both M4 spacing
+between the back-to-back banks (``g_bank[1]`` and ``g_bank[2]``,
+``g_bank[5]`` and ``g_bank[6]``), over the 0.02 um between their edges.
 
 Ports
 ~~~~~
 
-Every slice port is on the south edge, in the east half, on M5. The port
-registers are placed near them by the placer, along the east part of the
-south edge. After the top mirrors the slices, the port regions of all four
-meet near the centre of the engine.
+Every slice port is on the south edge, in the east half, on M5. In
+``route-9`` the 520 signal pins span x = 105.28 to 204.25 um of the
+206.496 um die. After the top mirrors the slices, the port regions of all
+four meet at the centre of the engine. They span 25% to 48% of the top's
+width for the western slices and 52% to 75% for the eastern ones.
 
 Layers and M6 stripes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -173,8 +193,8 @@ The north stripe starts 2.6 um above the offset queue SRAMs' south edge. The
 pins of the west offset SRAM face the channel between the pair, while most
 of the offset queue's logic lies west of it, so some of its read data nets
 cross the SRAM on M6. With the stripe from 97.3 um, three of them were left
-in the stripe by the router (sign-off's routing check on the slice). From
-98.0 um they cross below it.
+in the stripe by the router (sign-off's routing check on ``route-7``). With
+the stripe from 98.0 um, from ``route-8`` on, they cross below it.
 
 Power grid
 ~~~~~~~~~~
@@ -195,9 +215,13 @@ peak run. The widths and pitches are variables in
      - 0.018
      - 0.54
    * - M5
-     - vertical straps, also over the SRAMs, which join them on M4
+     - vertical straps
      - 0.312
      - 5.4
+   * - M5
+     - straps over the SRAMs, joined to their M4 supply pins
+     - 0.504
+     - 2.16
    * - M6
      - horizontal straps, the slice's power pins, and one VDD and VSS pair
        against each edge of each stripe
@@ -205,7 +229,9 @@ peak run. The widths and pitches are variables in
      - 10.85
 
 Inside the M6 stripes the cells are fed by the M5 straps from the M6 straps
-on either side.
+on either side. The power pins are cut into pieces of 5 um (336 of ``VDD``
+and 420 of ``VSS`` in ``route-9``). The straps in the final DEF of
+``route-9`` have these widths and pitches.
 
 Top
 ---
@@ -216,14 +242,16 @@ Size
 The four slices sit 2x2 around a horizontal band, each facing the band with
 its port edge. The die is two slices and the channel wide, and two slices and
 the band high, with a core margin of 1.08 um. The floorplan script computes
-it from the slice's abstract and the band height in the settings.
+it from the slice's abstract and the band height in the settings. The core
+is two slices of 206.496 um, the channel of 9.96 um and two tracks to spare,
+rounded up to 7,835 sites (423.09 um), and two slices of 129.33 um and the
+band of 95.85 um high (354.51 um, 1,313 rows).
 
-The band holds the top's logic (four decoders of about 13,000 cells each and
-about 20,000 cells of dispatch, staging, stream input, write engine,
-registers, TAP and BIST) and six macros: two 33.25 x 84 um staging SRAMs and
-four 8.36 x 28 um table register files. Its height is set by the staging
-SRAMs, not by the logic. With their halos and about 5 um of rows and routes
-above and below them, it is 95.85 um (355 rows).
+The band holds the top's logic (54,614 logic cells after synthesis in
+``route-top-9``) and six macros: two 33.25 x 84 um staging SRAMs and four
+8.36 x 28 um table register files. Its height is set by the staging SRAMs,
+not by the logic. With their halos and about 5 um of rows and routes above
+and below them, it is 95.85 um (355 rows), from y = 130.41 to 226.26 um.
 
 .. list-table::
    :header-rows: 1
@@ -231,24 +259,33 @@ above and below them, it is 95.85 um (355 rows).
    * - Item
      - Figure
      - Source
-   * - Top cells after the scan swap
-     - 10,767 um2
-     - floorplan of ``place-5``
-   * - Top cells after placement (7.4% more)
-     - 11,566 um2
-     - ``place-5``
-   * - Free area of the band and the channels
-     - 29,352 um2
-     - ``place-5``
-   * - Cells over the free area of the band
-     - 37.8%
-     - ``check-floorplan-top`` on ``place-5``
    * - Die
-     - 390.69 x 335.07 um (1.17:1)
-     - ``place-5``
+     - 425.25 x 356.67 um (1.19:1)
+     - floorplan of ``route-top-9``
+   * - Top cells after the scan swap (54,717 cells, 14,806 scan
+       flip-flops)
+     - 9,546 um2
+     - floorplan of ``route-top-9``
+   * - Top cells after placement (60,629 cells, 5.7% more)
+     - 10,091 um2
+     - placement of ``route-top-9``
+   * - Top cells routed (68,259 cells, 14.3% more than after the scan swap)
+     - 10,914 um2
+     - final DEF of ``route-top-9``
+   * - Free area of the band, less the SRAMs and their halos
+     - 33,247 um2
+     - floorplan of ``route-top-9``
+   * - Cells and taps over the free area of the band
+     - 29.7% placed, 32.1% routed
+     - ``scripts/check_floorplan.py`` on the placement of ``route-top-9``,
+       and its rule on the final DEF, fill left out
+   * - Core utilization, slices included
+     - 82.4% placed, 83% routed
+     - ``scripts/check_floorplan.py``, and the finish report of
+       ``route-top-9`` (124,464 um2)
 
-At 24% growth the band is still under half full, well below the 60% that
-the checks allow. A taller band would make the engine squarer, but it would
+The routed band is at a third of its free area, well below the 60% that the
+checks allow. A taller band would make the engine squarer, but it would
 only lengthen the wires between the slices' ports and the decoders.
 
 .. list-table::
@@ -256,30 +293,94 @@ only lengthen the wires between the slices' ports and the decoders.
 
    * - Slice
      - Place
+     - Lower left corner (um)
      - Orientation
    * - ``u_slice0``
      - north-west
+     - 1.152, 226.26
      - R0
    * - ``u_slice1``
      - north-east
+     - 217.56, 226.26
      - MY
    * - ``u_slice2``
      - south-west
+     - 1.152, 1.08
      - MX
    * - ``u_slice3``
      - south-east
+     - 217.56, 1.08
      - R180
 
-The two slices of a row are 9.912 um apart. The slices' M5 pins are on the
-48 nm track grid. A slice in R0 or MX keeps them on the top's tracks with its
-x on that grid, and one in MY or R180 with its x 24 nm off it, which sets the
-channel to 9.912 um rather than 10.
+The two slices of a row are 9.912 um apart in ``route-top-9``. The slices' M5
+pins are on the 48 nm track grid. A slice in R0 or MX keeps them on the top's
+tracks with its x on that grid, and one in MY or R180 with its x 24 nm off
+it. The settings ask for 9.96 um, which that rule allows. The script moves
+the eastern slices one track west when the channel comes out wider than the
+setting, and the floating-point sum for 9.96 um comes out a little wider, so
+the channel is one track narrower.
 
-The band holds, from west to east, the stream input registers at the west
-edge, the two staging SRAMs (MY and R0, pins facing one 15 um channel), the
-dispatcher and the four decoders with their table SRAMs at the centre (two
-MY and R0 pairs with 8 um channels), and the write engine with the AXI write
-registers at the east edge.
+Band
+~~~~
+
+The band holds, from west to east, the stream input's data registers at the
+west edge (x = 24 to 31 um), the two staging SRAMs (MY and R0, pins facing
+one 15 um channel), and the dispatcher and the four decoders around their
+table SRAMs at the centre. The tables form two MY and R0 pairs with 8 um
+channels, 10 um apart and centred on the die. In ``route-top-9`` the AHB
+registers, the TAP and the write engine's statistics counters are placed in
+the channel between the two southern slices, near the south pins.
+
+The write engine is given no region, and it stands where the placer puts
+it. In ``route-top-9`` that is the east part of the band. Its first loads on
+the slices' drain buses lie in x between the drain pins of the eastern
+slices, and its write data registers lie against the east edge. The table
+gives the x range of each group in the final DEF of ``route-top-9``, as a
+share of the die's width of 425.25 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - x (um)
+     - Share of the width
+   * - Drain pins of ``u_slice0`` and ``u_slice2`` (``drn_data``,
+       ``drn_valid``, ``drn_last``)
+     - 258 pins each
+     - 106.4 to 135.6
+     - 25% to 32%
+   * - Drain pins of ``u_slice1`` and ``u_slice3``
+     - 258 pins each
+     - 289.6 to 318.8
+     - 68% to 75%
+   * - First loads of the four ``drn_data`` buses in ``u_write``
+     - 1,024
+     - 291.8 to 311.3
+     - 69% to 73%
+   * - Status registers (``u_write.status_*``)
+     - 70
+     - 280.3 to 291.1
+     - 66% to 68%
+   * - Write address registers (``u_write.m_axi_awaddr``, ``awlen``,
+       ``awcache``, ``awprot``)
+     - 51
+     - 289.5 to 326.8
+     - 68% to 77%
+   * - Write buffer (``u_write.buffer``)
+     - 512
+     - 345.2 to 388.8
+     - 81% to 91%
+   * - Write data registers (``u_write.out_data``, ``out_strobes``,
+       ``out_last``, ``out_show``)
+     - 579
+     - 399.8 to 423.4
+     - 94% to 99.6%
+
+The drain buses of the western slices therefore cross about 160 to 205 um of
+the band to the write engine. The write address registers lie 99 to 136 um
+from their ``m_axi_`` pins, and the write data registers at most 36 um from
+theirs.
 
 Ports
 ~~~~~
@@ -289,16 +390,35 @@ Ports
 
    * - Ports
      - Edge
+     - Pins
      - Layers
    * - ``s_axis_``
      - west, within the band
-     - M4, M6
+     - 131
+     - M4 (80), M6 (51)
    * - ``m_axi_``
      - east, within the band
-     - M4, M6
+     - 365
+     - M4 (204), M6 (161)
    * - ``ahb_``, ``sts_``, ``jtag_``, scan, clocks and resets
      - south, within 60 um of the centre
+     - 338
      - M7
+
+The floorplan holds the west and east groups to y = 132.41 to 224.26 um, the
+band less 2 um at each end, and the south group to x = 152.62 to 272.62 um.
+The counts and the split between M4 and M6 are those of ``route-top-9``, and
+the pin placer may change the split in another run.
+
+The ``m_axi_`` outputs meet timing with room. In ``route-top-9``, read with its
+final parasitics and the func constraints, the worst of the 343 outputs that
+are not constant has a setup slack of +155.9 ps at SS
+(``m_axi_wdata[149]``, from ``u_write.out_show``, which drives the
+multiplexers of the data outputs through a buffer tree). The write address
+outputs, whose registers lie farthest from the pins, have at least +176.1 ps
+(``m_axi_awaddr[43]``). The worst hold slack of the
+outputs is +43.6 ps at FF (``m_axi_wstrb[20]``), and the worst input path,
+from ``m_axi_wready``, has +114.5 ps of setup slack at SS.
 
 The south pins reach the band through the channel between the two southern
 slices and on M7 over them. The channel also carries the clock trunk.
@@ -310,7 +430,8 @@ Signals route on M2 to M7, and M8 and M9 carry power only. Over each slice
 the top blocks M1 to M5, except 0.5 um along its port edge where the pins are
 reached, and blocks M6 for signals except in the slice's two stripes, which
 it takes from the slice's settings. The M6 blockage does not apply to supply
-nets, so the M7 straps join the slice's M6 pins.
+nets, so the M7 straps join the slice's M6 pins. The global routing of
+``route-top-9`` used 11.3% of the tracks with no overflow.
 
 Power grid
 ~~~~~~~~~~
@@ -327,24 +448,36 @@ Power grid
      - 0.018
      - 0.54
    * - M5
-     - vertical straps in the band, over the SRAMs
+     - vertical straps in the band
      - 0.12
      - 5.4
+   * - M5
+     - straps over the band's SRAMs, joined to their M4 supply pins
+     - 0.504
+     - 2.16
+   * - M6
+     - horizontal straps in the band and the channels, kept off the slices
+       so that their stripes stay free
+     - 0.544
+     - 10.8
    * - M7
      - vertical straps over the whole die, joined to the slices' M6 pins
      - 0.544
-     - 10.0
+     - 5.0
    * - M8, M9
      - straps under the bumps, the top's power pins on M9
      - 1.6
-     - 25.0
+     - 10.0
 
-The M7 pitch of 10 um bounds the run of a slice's M6 pin between two feeds.
-The vias from M6 (and M5) to M7 are drawn with a cut pitch of 0.078 um and
-those from M8 to M9 with 0.114 um, because the default arrays break the
-kit's via spacing. M8 and M9 are given resistances of 8.4e-3 and 8.9e-3 ohm
-a square, which the platform leaves out. Like the slice's, this grid is a
-first estimate.
+The M7 pitch of 5 um bounds the run of a slice's M6 pin between two feeds,
+and the slice's power pins are cut to the same length. The vias from M6 to
+M7, in the band and onto the slices' pins, are drawn with a cut pitch of
+0.078 um and those from M8 to M9 with 0.114 um, because the default arrays
+break the kit's via spacing. M8 and M9 are given resistances of 8.4e-3 and
+8.9e-3 ohm a square, which the platform leaves out. The grid is sized in the
+power grid document, and the straps in the final DEF of ``route-top-9`` have
+these widths and pitches. The top's power pins are 42 ``VDD`` and 43 ``VSS``
+straps on M9.
 
 Scan
 ----
@@ -354,8 +487,8 @@ floorplan (``DFFHQN`` by ``SDFH``, ``DFFLQN`` by ``SDFL``, same drive). The
 scan flip-flop has only QN, so every chain inverts at each stage. The test
 enable (SE) of every clock gate is connected to ``scan_en`` in the same step,
 so that the gated flip-flops shift. Synthesis ties SE low on the gates it
-infers (``clockgate$N``), which are 1,161 of the slice's 1,173 gates and 1,660
-of the top's 1,670.
+infers (``clockgate$N``), which are 1,587 of the slice's 1,599 gates and 1,774
+of the top's 1,784 in ``route-9`` and ``route-top-9``.
 
 A first placement by wire length then places the flip-flops, and the chains
 are stitched by location: the flip-flops of a domain are cut into strips of
@@ -375,26 +508,31 @@ placement follows, and repair builds the buffer tree of ``scan_en``.
      - Flip-flops a chain
    * - ``dce_slice``
      - ``core_clk``
-     - ``scan_in[11:0]``, ``scan_out[11:0]``
-     - 12
-     - 586 to 587
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 16
+     - 624 to 625
    * - ``dce_top``
      - ``fabric_clk``
-     - ``scan_in[48]``, ``scan_out[48]``
+     - ``scan_in[64]``, ``scan_out[64]``
      - 1
      - 140
    * - ``dce_top``
      - ``core_clk``
-     - ``scan_in[72:49]``, ``scan_out[72:49]``
+     - ``scan_in[88:65]``, ``scan_out[88:65]``
      - 24
-     - 645 to 646
+     - 611 to 612
+
+The lengths are those stitched in the placement of ``route-9`` (9,989
+flip-flops) and of ``route-top-9`` (14,806).
 
 No chain is longer than 700 flip-flops, and no chain crosses a clock
 domain. The first stages of the synchronizers, both stages of the reset
 synchronizers and the TAP's flip-flops on ``jtag_tck`` stay off the chains.
 They are found by name (``scan_skip`` in each level's settings) and by
-clock. Slice ``s`` takes ``scan_in[12s+11:12s]`` and drives
-``scan_out[12s+11:12s]`` through its instance's ports, as wired in the RTL.
+clock, and in ``route-top-9`` they are 71 flip-flops of the top. The slice
+keeps none off its chains. Slice ``s`` takes ``scan_in[16s+15:16s]`` and
+drives ``scan_out[16s+15:16s]`` through its instance's ports, as wired in the
+RTL.
 
 Placement
 ---------
@@ -417,12 +555,14 @@ centre of the band. The settings are in each level's ``setup.tcl``.
      - 180 um
      - no limit
 
-The slice's cells need 0.40 of its free area. A density of 0.55 keeps the
-logic together and leaves a third of the local room for the clock tree,
-hold buffers and timing repair. The top's band needs only 0.39, but at 0.55
-each decoder spread over 145 um of it, and the loop of its table builder
-missed by 84 ps. At 0.7 the decoders stay compact, and global routing still
-ends without overflow (run ``place-5``).
+The slice's placed cells and taps take 0.39 of the area that its macros and
+their halos leave free (``route-9``). A density of 0.55 keeps the logic
+together and leaves a third of the local room for the clock tree, hold
+buffers and timing repair. The top's band needs only 0.30 (``route-top-9``),
+but at 0.55 each decoder spread over 145 um of it, and the loop of its table
+builder missed by 84 ps (run ``place-4``). At 0.7 the decoders stay compact
+(run ``place-5``), and the global routing of ``route-top-9`` still ends
+without overflow.
 
 Repair buffers the slice's nets above 180 um, because a repeater on a shorter
 wire costs more delay at SS than the wire. At the top the same rule buffered
