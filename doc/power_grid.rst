@@ -58,10 +58,14 @@ The script takes these steps:
 #. It sums the blocks per region of the floorplan, multiplies by 1.25 and
    divides by the supply to give the current and its density.
 
-The figures come from run ``power-1``, on netlists synthesized from the RTL
-with 16 scan chains a slice (peak window 1,049 to 1,167 ns, 100 core
-cycles). Every register of the synthesized netlists took its RTL activity
-(9,989 in the slice, 15,333 at the top).
+The figures come from run ``power-2``, on netlists synthesized from the RTL
+of commit ``110ad34``. Its peak window runs from 1,045 to 1,545 ns, 426 core
+cycles. Throughout that window all twelve copy units copy long matches
+while all four decoders emit literals, and ``make peak-check`` checks this
+in every cycle. Every register of the synthesized netlists took its RTL activity
+(9,989 in the slice, 14,877 at the top). Where a figure comes from the
+earlier run ``power-1``, whose window ran from 1,049 to 1,167 ns (100 core
+cycles), that run is named.
 
 SRAM power figures
 ~~~~~~~~~~~~~~~~~~
@@ -79,7 +83,8 @@ The access rate is the share of the core clock edges in the peak window at
 which the macro's access strobe is asserted (``ce_in``, or ``ren_in`` and
 ``wen_in`` of a register file, where a read and a write in one cycle count
 as two accesses). The figure at that rate is capped at one access a cycle.
-The rates below are those of run ``power-1`` for ``u_slice0`` and the top.
+The rates below are those of run ``power-2`` for ``u_slice0`` and the top,
+with the range over all four slices in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -94,41 +99,41 @@ The rates below are those of run ``power-1`` for ``u_slice0`` and the top.
      - Tile banks
      - 8 a slice
      - 3.0
-     - 49 to 56%
-     - 12.50
+     - 58 to 60% (53 to 60%)
+     - 14.05
    * - ``fakeregfile_128x64``
      - Offset queues
      - 2 a slice
      - 2.0
-     - 4% on average
-     - 0.16
+     - 0.5 to 0.9% (0.2 to 0.9%)
+     - 0.03
    * - ``fakeram7_256x256``
      - Staging buffer
      - 2
      - 7.0
-     - 49 to 50%
-     - 6.93
+     - 6.4%
+     - 0.89
    * - ``fakeregfile_64x64``
      - Decoder tables
      - 4
      - 1.5
-     - 64 to 91%
-     - 4.60
+     - 100%
+     - 6.00
 
 The current model writes the rate of every macro instance, for each slice
 instance and the top, to ``build/power/macro_access.csv`` (columns
 ``level``, ``instance``, ``master``, ``accesses``, ``edges``, ``rate``,
 ``figure_mw`` and ``figure_at_rate_mw``) and prints the lowest and highest
-rate of each macro type. Run ``power-1`` came before that file. To refresh
-the table from a new peak run, run the whole model again (``make synth-slice
-synth-top`` and then ``python3 scripts/current_model.py``) and copy the
-ranges from that file, with the run's name.
+rate of each macro type. The table above is copied from that file of run
+``power-2``. To refresh it from a new peak run, run the whole model again
+(``make synth-slice synth-top`` and then ``python3 scripts/current_model.py``)
+and copy the ranges from that file, with the run's name.
 
 Blocks of a slice
 ~~~~~~~~~~~~~~~~~
 
 ``u_slice0`` draws the most of the four slices (Equal load, below), so the
-slice grid is sized on it.
+slice grid is sized on it. The figures are those of run ``power-2``.
 
 .. list-table::
    :header-rows: 1
@@ -140,58 +145,60 @@ slice grid is sized on it.
      - SRAM figure in full (mW, estimate)
      - Sign-off's sum (mW)
      - Current at 1.25x (mA)
-   * - Banks, 8 ``fakeram_256x64``, 49 to 56% busy (estimate)
-     - 52
-     - 12.95
-     - 12.50
+   * - Banks, 8 ``fakeram_256x64``, 58 to 60% busy (estimate)
+     - 53
+     - 13.67
+     - 14.05
      - 24.00
-     - 36.95
-     - 66.0
+     - 37.67
+     - 67.3
    * - Offset queues, 2 ``fakeregfile_128x64`` (estimate)
-     - 1,134
-     - 0.61
-     - 0.16
+     - 1,141
+     - 0.39
+     - 0.03
      - 4.00
-     - 4.61
-     - 8.2
+     - 4.39
+     - 7.8
    * - Copy units
-     - 24,239
-     - 4.48
+     - 24,116
+     - 4.31
      -
      -
-     - 4.48
-     - 8.0
+     - 4.31
+     - 7.7
    * - Crossbar
-     - 3,135
-     - 1.44
+     - 3,148
+     - 1.51
      -
      -
-     - 1.44
-     - 2.6
+     - 1.51
+     - 2.7
    * - Fill packers
-     - 10,297
-     - 1.13
+     - 10,448
+     - 1.14
      -
      -
-     - 1.13
+     - 1.14
      - 2.0
    * - Ports, BIST, tile control and drain
-     - 4,775
+     - 4,767
      - 0.91
      -
      -
      - 0.91
      - 1.6
    * - Slice (estimate)
-     - 43,632
-     - 21.52
-     - 12.66
+     - 43,673
+     - 21.93
+     - 14.08
      - 28.00
-     - 49.52
-     - 88.4
+     - 49.93
+     - 89.2
 
 Blocks of the top
 ~~~~~~~~~~~~~~~~~
+
+The figures are those of run ``power-2``.
 
 .. list-table::
    :header-rows: 1
@@ -203,48 +210,48 @@ Blocks of the top
      - SRAM figure in full (mW, estimate)
      - Sign-off's sum (mW)
      - Current at 1.25x (mA)
-   * - Staging, 2 ``fakeram7_256x256``, 49 to 50% busy (estimate)
-     - 768
-     - 4.46
-     - 6.93
+   * - Staging, 2 ``fakeram7_256x256``, 6.4% busy (estimate)
+     - 781
+     - 1.68
+     - 0.89
      - 14.00
-     - 18.46
-     - 33.0
-   * - Decoder tables, 4 ``fakeregfile_64x64``, 64 to 91% busy (estimate)
-     - 34
-     - 7.21
-     - 4.60
+     - 15.68
+     - 28.0
+   * - Decoder tables, 4 ``fakeregfile_64x64``, busy in every cycle (estimate)
+     - 30
+     - 9.71
      - 6.00
-     - 13.21
-     - 23.6
+     - 6.00
+     - 15.71
+     - 28.1
    * - Decoders
-     - 36,831
-     - 5.65
+     - 35,626
+     - 6.35
      -
      -
-     - 5.65
-     - 10.1
+     - 6.35
+     - 11.3
    * - Write engine
-     - 7,245
-     - 1.44
+     - 7,970
+     - 1.85
      -
      -
-     - 1.44
-     - 2.6
-   * - Dispatch, stream input, registers, TAP, BIST and ports
-     - 10,541
-     - 1.68
+     - 1.85
+     - 3.3
+   * - Dispatch, stream input, lane routing, registers, TAP, BIST and ports
+     - 10,316
+     - 1.06
      -
      -
-     - 1.68
-     - 3.0
+     - 1.06
+     - 1.9
    * - Top's own logic (estimate)
-     - 55,419
-     - 20.44
-     - 11.53
+     - 54,723
+     - 20.66
+     - 6.89
      - 20.00
-     - 40.44
-     - 72.2
+     - 40.66
+     - 72.6
 
 Regions
 ~~~~~~~
@@ -252,7 +259,9 @@ Regions
 The regions follow the floorplan of the 206.1 x 128.8 um slice core. The
 banks fill the west half in two rows of 42 um, with the crossbar stripe
 between them, and every other block lies in the east half. The band is
-95.85 um high across the 425.1 um wide die.
+95.85 um high across the 425.25 um wide die. The model takes the die width
+from the slice core and the channel as 425.11 um, so its band and engine
+areas are 0.03% small. The figures are those of run ``power-2``.
 
 .. list-table::
    :header-rows: 1
@@ -264,47 +273,48 @@ between them, and every other block lies in the east half. The band is
      - Density at 1.25x (A/mm2)
    * - Slice bank rows (west half, estimate)
      - 8,655
-     - 36.95
-     - 66.0
-     - 7.62
+     - 37.67
+     - 67.3
+     - 7.77
    * - The banks' own footprint (estimate)
      - 5,618
-     - 36.95
-     - 66.0
-     - 11.7
+     - 37.67
+     - 67.3
+     - 12.0
    * - Slice crossbar stripe
      - 4,615
-     - 1.44
-     - 2.6
-     - 0.56
+     - 1.51
+     - 2.7
+     - 0.58
    * - Slice east half (estimate)
      - 13,269
-     - 11.13
-     - 19.9
-     - 1.50
+     - 10.75
+     - 19.2
+     - 1.45
    * - Slice (estimate)
      - 26,539
-     - 49.52
-     - 88.4
-     - 3.33
+     - 49.93
+     - 89.2
+     - 3.36
    * - Band (estimate)
      - 40,747
-     - 40.44
-     - 72.2
-     - 1.77
+     - 40.66
+     - 72.6
+     - 1.78
    * - Engine (estimate)
      - 151,625
-     - 230.02
-     - 410.7
-     - 2.71
+     - 238.70
+     - 426.3
+     - 2.81
 
 Equal load of the four slices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off charges every slice instance of the top with the power of one
-slice run, so the four slices must draw alike. In the peak window they do
-within 10%. The grid and the top's analysis take the largest, ``u_slice0``,
-for the slice, and each instance's own figure at the top.
+slice run, so the four slices must draw alike. In the peak window of run
+``power-2`` they do within 2%. The grid and the top's analysis take the
+largest, ``u_slice0``, for the slice, and each instance's own figure at the
+top.
 
 .. list-table::
    :header-rows: 1
@@ -314,42 +324,46 @@ for the slice, and each instance's own figure at the top.
      - SRAM figure at its rate (mW, estimate)
      - Sign-off's sum (mW, estimate)
    * - ``u_slice0``
-     - 21.52
-     - 12.66
-     - 49.52
+     - 21.93
+     - 14.08
+     - 49.93
    * - ``u_slice1``
-     - 20.78
-     - 11.85
-     - 48.78
+     - 21.54
+     - 13.43
+     - 49.54
    * - ``u_slice2``
-     - 16.91
-     - 9.33
-     - 44.91
+     - 21.04
+     - 12.79
+     - 49.04
    * - ``u_slice3``
-     - 18.37
-     - 10.60
-     - 46.37
+     - 21.53
+     - 13.33
+     - 49.53
 
 Comparison with sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off adds the specification's figure of each SRAM, in full, to the
 power that the Liberty gives at the simulated activity. The model sums the
-same two terms, so the grid is sized on what sign-off will charge. That sum
-is 49.5 mW for a slice where the SRAM figures at their measured access
-rates would give 34.2 mW, and 40.4 mW for the top's own logic against
-32.0 mW. The grid therefore carries about 45% more current in the slice than
-the specification's figures alone need. A register file of the decoder
-tables, read in 64 to 91% of the cycles, counts 1.8 mW of Liberty power
-and its 1.5 mW figure.
+same two terms, so the grid is sized on what sign-off will charge. In run
+``power-2`` that sum is 49.9 mW for a slice where the SRAM figures at their
+measured access rates would give 36.0 mW, and 40.7 mW for the top's own
+logic against 27.6 mW. The grid therefore carries about 39% more current in
+the slice, and 48% more in the top's own logic, than the specification's
+figures alone need. A register file of the decoder tables, accessed in every
+cycle of the window, counts 2.4 mW of Liberty power and its 1.5 mW figure.
+All these figures are estimates.
 
 Sign-off's own figure comes from a simulation of the final netlist with
-extracted parasitics, over the same window of the peak run. On the routed
-slice of ``route-8`` it gave 53.4 mW, of which 40.1 mW are the SRAMs'
-figures, against the model's 49.5 mW. The model is therefore 7% low. On the
-routed top of ``route-top-8`` sign-off gave 46.2 mW for the top's own logic,
-against the model's 40.4 mW, so the model is 12% low there. All four figures
-are estimates, because they rest on the SRAM figures.
+extracted parasitics, over the window of the peak run. The comparison below
+is that of the earlier window (1,049 to 1,167 ns) and run ``power-1``. On the
+routed slice of ``route-8`` sign-off gave 53.4 mW, of which 40.1 mW are the
+SRAMs' figures, against the model's 49.5 mW. The model was therefore 7% low.
+On the routed top of ``route-top-8`` sign-off gave 46.2 mW for the top's own
+logic, against the model's 40.4 mW, so the model was 12% low there. All four
+figures are estimates, because they rest on the SRAM figures. The
+comparison at the new window and run ``power-2`` will come from the sign-off
+runs ``route-9`` and ``route-top-9``.
 
 The factor of 1.25 is not a margin for this error. It is the IR case of the
 specification, whose static limit of 3% per rail applies at 1.25 times the
@@ -363,7 +377,7 @@ the power, so you can compare the two directly.
    :header-rows: 1
 
    * - Level
-     - Model low by
+     - Model (``power-1``) low by
      - Drop at sign-off's peak power (estimate)
      - Limit at peak power
      - Margin left
@@ -492,36 +506,37 @@ over a load of density J, drops J p (R / w) L^2 / 8 in its middle. The sheet
 resistances are the platform's values at minimum width: 1.27 (M1), 0.83
 (M2), 0.46 (M5), 0.38 (M6) and 0.40 (M7) ohm a square. M8 and M9 are taken
 at 0.4 ohm a square, as sign-off reads them. Densities are those of the
-current model at 1.25 times peak power. They include the SRAM figures, so
-the densities and every drop derived from them are estimates.
+current model of run ``power-2`` at 1.25 times peak power. They include the
+SRAM figures, so the densities and every drop derived from them are
+estimates.
 
 The slice's hardest place is under its two reserved M6 stripes, which are
 21.5 um high and hold no slice strap. A VDD and VSS pair lies 0.4 um from
 each edge of both stripes, and the M6 pitch of 10.85 um makes the regular
 pattern meet the pair above the second stripe, so the M5 straps span
 23.0 um between feeds there. Over the banks, whose footprint draws
-11.7 A/mm2, M5 straps of 0.12 um at 5.4 um would drop 16.1 mV across a
+12.0 A/mm2, M5 straps of 0.12 um at 5.4 um would drop 16.5 mV across a
 stripe, nearly four times the slice's budget. The SRAMs' own grid therefore
-has M5 straps of 0.504 um at 2.16 um (1.54 mV), where the slice routes few
+has M5 straps of 0.504 um at 2.16 um (1.57 mV), where the slice routes few
 signals. Over the logic under the stripes the M5 straps are 0.312 um at
-5.4 um (0.79 mV), which leaves 86% of the M5 tracks to signals. The rails
+5.4 um (0.77 mV), which leaves 86% of the M5 tracks to signals. The rails
 drop 0.08 mV between M5 straps.
 
 The M6 straps next to a stripe collect the current of about 17 um of bank
-row. Between the top's M7 straps at 5 um they drop 0.53 mV, which is
+row. Between the top's M7 straps at 5 um they drop 0.54 mV, which is
 counted in the slice's budget (Drop between the top's M7 straps, below).
 The slice's M6 keeps the width of the first estimate and nearly its pitch,
 so that the crossbar stripe keeps its M6 tracks.
 
 At the top, each bump feeds 5,000 um2 (the 50 um checkerboard gives each
-rail one bump in two squares), 16.7 mA over a slice. Spread through an M8
+rail one bump in two squares), 16.8 mA over a slice. Spread through an M8
 and M9 mesh of sheet resistance R_m from a 25 um pad, the drop from the pad
 to the edge of that area is I R_m / (4 pi) (2 ln(b/a) - 1 + a^2/b^2), with
 a and b the radii of the pad and of the area. At 1.6 um straps and a 10 um
-pitch, R_m is 2.5 ohm a square and the drop is 3.99 mV. At the first
-estimate's 25 um pitch it would be 10.0 mV, most of the top's budget. The
-M7 straps between M8 straps drop 0.35 mV, and the band's M6 over the
-staging SRAMs 0.14 mV between M7 straps. The M7 pitch of 5 um is set by the
+pitch, R_m is 2.5 ohm a square and the drop is 4.03 mV. At the first
+estimate's 25 um pitch it would be 10.1 mV, most of the top's budget. The
+M7 straps between M8 straps drop 0.36 mV, and the band's M6 over the
+staging SRAMs 0.12 mV between M7 straps. The M7 pitch of 5 um is set by the
 slice's M6, and takes 26% of M7 over the slices.
 
 Vias are left out of the estimate. Each crossing carries below 1 mA through
@@ -536,52 +551,66 @@ The estimate is at 1.25 times peak power, against the budgets of 4.38 and
 the instance power of the peak activity and each SRAM's and slice's power
 as above, against sign-off's limits of 3.50 and 13.30 mV. The estimate
 times 0.8 compares with the measured drop. The placed levels are those of
-run ``ir-2``, built with this grid from the netlists of ``power-1``. The
-measured drops rest on the SRAM figures too, so they are estimates.
+run ``ir-2``, built with this grid from the netlists of ``power-1``, so the
+measured drops compare with the estimate of ``power-1``. The estimate of
+``power-2`` is given beside it. The measured drops rest on the SRAM figures
+too, so they are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Level and part
-     - Estimate at 1.25x (mV)
-     - Measured at peak power, VDD and VSS (mV)
+     - Estimate at 1.25x, ``power-1`` (mV)
+     - Estimate at 1.25x, ``power-2`` (mV)
+     - Measured at peak power, ``ir-2``, VDD and VSS (mV)
    * - Slice, rails
+     - 0.08
      - 0.08
      -
    * - Slice, M5 across a stripe, over the banks
      - 1.54
+     - 1.57
      -
    * - Slice, M5 across a stripe, over the logic
      - 0.79
+     - 0.77
      -
    * - Slice, M6 between M7 straps
      - 0.53
+     - 0.54
      -
    * - Slice, fed at its M6 pins as sign-off feeds it
      - 1.62
+     - 1.65
      - 2.07 and 2.06 (0.30%)
    * - Slice, fed only where the top's M7 straps cross its pins
      - 2.15
+     - 2.19
      - 2.96 and 2.97 (0.42%)
    * - Top, M8 and M9 from a bump
      - 3.99
+     - 4.03
      -
    * - Top, M7 between M8 straps
      - 0.35
+     - 0.36
      -
    * - Top, band M6 between M7 straps
      - 0.14
+     - 0.12
      -
    * - Top, fed at the bumps
      - 4.48
+     - 4.50
      - 8.89 and 6.83 (1.27%)
 
 Both levels meet their limits, the slice at 0.42% of 0.5% and the top at
 1.27% of 1.9%. Over a slice the top drops 2.2 mV at the slice's pins, so a
 cell in a slice sees at most 5.2 mV (0.74%) of the 2.4% that the two levels
-share at peak power. The measured drops are 1.8 times the estimate in the
-slice and 2.5 times at the top. In the slice the worst cells are those of
-the banks and the logic under the reserved stripes, as estimated. At the
+share at peak power. The measured drops are 1.8 times the estimate of
+``power-1`` in the slice and 2.5 times at the top. In the slice the worst
+cells are those of the banks and the logic under the reserved stripes, as
+estimated. At the
 top the worst are the decoders' register files at the centre of the band,
 which draw about 25 A/mm2 from their 8.4 x 28 um footprints, a local
 density that the band's average in the estimate does not show. The
@@ -599,6 +628,29 @@ bounded by the slice analysis that is fed only at points 5 um apart on its
 M6 pins, where the top's M7 straps cross them. That analysis measures the
 M6 drop together with the rest of the slice, and the row above gives its
 result against the slice's limit.
+
+Peak run of the closure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid was sized on the figures of run ``power-1``. The peak run has
+since been reshaped to the window of run ``power-2`` (Current model, above).
+A new model never thins the grid. Where it draws more than the grid was
+sized for, the grid is strengthened where the drop is.
+
+Against ``power-1``, run ``power-2`` draws 1.9% more in the slice's bank
+rows (37.67 against 36.95 mW) and 3.8% more in the whole engine (238.70
+against 230.02 mW), and 3.4% less in the slice's east half (10.75 against
+11.13 mW). Sign-off's worst slice drop on ``route-8`` lies in the logic of
+the east half under the north reserved M6 stripe (Drop maps, below), where
+the model now draws less. The bank rows, which draw more, are estimated to
+drop 1.57 mV across a stripe against 1.54 mV before, and the slice 2.19 mV
+(0.31%) in total, well within its budget of 4.38 mV at 1.25 times peak
+power. The top's estimate rises from 4.48 to 4.50 mV (0.64%), against its
+budget of 16.63 mV. All these figures are estimates, because they rest on
+the SRAM figures.
+
+The grid therefore stays as sized. The drop at the power of the new peak
+window is measured by the sign-off runs ``route-9`` and ``route-top-9``.
 
 Bumps and sign-off's sources
 ----------------------------
@@ -658,7 +710,8 @@ file, a line without a number, a node outside the die, a slice without a
 placement, and a worst drop that differs from the analysis log.
 
 The figures below come from copies of the sign-off outputs of ``route-8``
-and ``route-top-8``.
+and ``route-top-8``, whose power is that of the earlier peak window
+(1,049 to 1,167 ns).
 
 .. figure:: images/ir_slice_vdd.png
    :width: 100%
@@ -702,4 +755,5 @@ the RTL. The power of the clock pins is therefore an upper bound. Gates take
 an activity propagated from their inputs, not a simulated one, and carry no
 glitches. The regions assume that each block stays where the floorplan puts
 it. Sign-off's power of the final netlists has been compared with the model
-on ``route-8`` and ``route-top-8`` only (Comparison with sign-off, above).
+on ``route-8`` and ``route-top-8`` only, in the earlier peak window and with
+run ``power-1`` (Comparison with sign-off, above).

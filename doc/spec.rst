@@ -225,8 +225,12 @@ The symbol table is a 64x64 two-port register file of 512 byte slots. Each
 chunk's two alphabets are written in canonical order as one block of slots, and
 the blocks of successive chunks follow each other around the table as a ring.
 The decoder builds the next chunk's table (histogram, limits, then one write
-per used symbol) while it still decodes the current chunk, and waits only when
-the two chunks together use more than 512 symbols.
+per used symbol) while it still decodes the current chunk. It waits when the
+two chunks together use more than 512 slots, until the current chunk ends and
+frees its slots, and when the next chunk's build takes longer than the current
+chunk's decode. The build reads each used symbol twice and spends about 30
+cycles between the passes, so a chunk of fewer than about 2N + 30 symbols,
+where N is the next chunk's used symbols, leaves the decoder waiting.
 
 The decoder emits the tile's packed stream, at most two bytes per cycle:
 
@@ -501,6 +505,120 @@ encodes chunks, decodes them as the engine does, and gives each chunk's output
 bytes and status record. ``make cases`` regenerates the bench's cases in
 ``tests/cases/`` from it.
 
+Peak load
+---------
+
+Peak load is the window of the bench's peak run (``test=peak``) in which all
+twelve copy units copy long matches (17 bytes or more) while the four decoders
+emit literals, with the banks as busy as the scheduler allows. Its power,
+times 1.25, is the IR case. The write port drains at most 32 bytes per cycle
+against the copy units' 96, so peak load is a burst whose length is set by
+the tiles.
+
+Each decoder takes three copy chunks of 4,096 bytes, one for each copy unit
+of its slice, and then a chunk of 660 literals for the slice's fourth tile,
+which gets a copy unit only when a copy ends. A decoder spends about 180
+cycles on each copy chunk (its run or the next table build, whichever is
+longer, and the swap), and about 55 cycles on the literal chunk's 44 tokens
+before its first literal. The first two copy chunks of every slice open with
+a near match (offset 16), which copies about one word every three cycles, so
+that their units reach their far matches as the last decoder starts its
+literals, with most of their tile left. From then on each unit copies 5 to 6
+bytes per cycle, and the first tile to finish its far matches (the first of slice 0,
+with 2,716 bytes left) ends the overlap after 428 cycles. The bench prints the
+426 cycles that end 14 cycles before the first write address, which is how
+long the completion of that tile takes to reach the write port.
+
+.. list-table:: Peak window, from ``make peak-check``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Printed window
+     - 426 core cycles, 1,045 to 1,545 ns at 1.176 ns
+   * - Overlap seen by the probes
+     - 428 cycles, 2 before the window and none after it
+   * - Bank accesses
+     - 55.7% of the 32 bank slots per cycle (4.25 to 4.69 of 8 per slice)
+   * - Copy steps granted
+     - 72.4% of the cycles of the presenting units
+
+Size
+----
+
+The first plan counted 24,000 cells for a slice and 17,000 for the top's own
+logic, 113,000 in all. Synthesis of the full RTL corrected it at RTL freeze.
+A slice holds about 44,000 logic cells with three copy units, and the top
+about 53,000 to 55,000, because each of the four decoders keeps the state that a
+one-symbol-a-cycle loop needs. The engine is therefore about 229,000 logic
+cells (four slices and the top), twice the first plan. The size checks stand at twice the planned
+figure of each level: 48,000 cells for a slice, from the first plan, and
+106,000 for the top.
+
+``scripts/unit_cells.py`` gives each unit's share of a synthesized netlist.
+It counts registers, clock gates and macros by their RTL names and every gate
+with the unit of the nearest named cell that it drives. Buffers and ties are
+left out, as in the size check. The figures below come from the synthesis
+of the RTL at commit 110ad34 (``python3 scripts/unit_cells.py`` on each
+``build/LEVEL/synth/synth.v``, with the unit patterns of the Makefile's
+``unit-cells`` target).
+
+.. list-table:: Slice, ``make synth-slice``
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells
+   * - Copy units (three)
+     - 22,660
+   * - Fill packers (four)
+     - 9,637
+   * - Bank crossbar
+     - 4,197
+   * - Port registers and glue
+     - 3,214
+   * - Offset queues
+     - 993
+   * - Drain
+     - 968
+   * - BIST
+     - 936
+   * - Tile control
+     - 917
+   * - Bank wrappers and clock gates
+     - 102
+   * - Total
+     - 43,624
+
+.. list-table:: Top, ``make synth-top``
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells
+   * - Decoders (four)
+     - 34,167
+   * - Write engine
+     - 8,167
+   * - Dispatch
+     - 5,150
+   * - Slice port drivers and glue
+     - 2,829
+   * - Staging
+     - 1,234
+   * - BIST
+     - 1,015
+   * - Stream input
+     - 950
+   * - AHB registers
+     - 472
+   * - Lane routing
+     - 344
+   * - TAP
+     - 218
+   * - Reset controller
+     - 58
+   * - Total
+     - 54,604
+
 RTL freeze
 ----------
 
@@ -511,3 +629,22 @@ idle flags registered in front of their synchronizers for the crossing
 check. From the freeze on, a change to ``rtl/``
 needs a reason from a report, a review or a failing test, written in its
 commit message, and CI checks coverage on every commit.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The table builder's slot and pick arrays are one-dimensional vectors
+       (``slot_q``, ``pick_select_q``), with the same logic
+     - Synthesis named the bits of the two-dimensional arrays otherwise than
+       sign-off's rtl check, so 1,088 decoder registers found no partner and
+       their logic rested on random runs
+   * - Every test-mode bypass of a reset (``reset_bypass``) is its own kit
+       cells, kept through synthesis
+     - Synthesis merged the bypasses into the reset controller's hold logic
+       (AND2 and OA222 gates), so ``core_por_n`` reached the core's flops
+       by a path that the crossing check could not prove closed with
+       ``test_mode`` at 0
