@@ -10,6 +10,7 @@ all: help
 help:
 	@echo "make cases      regenerate the bench's cases from the reference model"
 	@echo "make sim        run every bench run on the RTL"
+	@echo "make peak-check check the peak run's window with probes in the design"
 	@echo "make synth      synthesize both levels"
 	@echo "make place      floorplan and place both levels"
 	@echo "make ci         what CI runs"
@@ -19,10 +20,12 @@ include model/model.mk
 
 # simulation of the RTL
 include tb/tb.mk
+include tests/peak/peak.mk
 
 # implementation flow and its tools
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 # sign-off runs, each with its own output folder
 SIGNOFF := signoff run -j $(THREADS)
@@ -78,6 +81,14 @@ flat-timing:
 check-targets:
 	$(PYTHON) scripts/check_targets.py --build $(BUILD) --flow $(FLOW_DIR)
 
+# static drop maps of both rails at 1.25 times peak power and the table of worst
+# drops, from the last sign-off runs, which IR_RUN names
+.PHONY: ir-maps
+ir-maps:
+	@test -n "$(IR_RUN)" || { echo "ir-maps: give the sign-off run as IR_RUN=NAME"; exit 1; }
+	$(PYTHON) scripts/ir_maps.py --slice $(BUILD)/signoff/dce_slice --top $(BUILD)/signoff/dce_top \
+	  --def $(BUILD)/dce_top/final.def --run "$(IR_RUN)" --images doc/images --table doc/ir_table.rst
+
 # scan shift through every chain of the final netlists, the slice alone and the
 # top with its four slices, then one chunk at the top after a cold reset
 # It reads the final netlists as they stand and builds no layout.
@@ -94,9 +105,10 @@ include tools/sim.mk
 xprop-sim:
 	XPROP_SIM="$(XPROP_SIM)" XPROP_BUILD=$(BUILD)/xprop scripts/xprop_sim.sh
 
-# continuous integration
+# continuous integration, its steps side by side on CI_CORES cores
+CI_CORES ?= 14
 ci:
-	scripts/ci_steps.sh
+	CI_CORES=$(CI_CORES) scripts/ci_steps.sh
 
 # pictures of the routed layouts, beside those of the placements in flow/flow.mk
 pictures: $(SLICE)/final.png $(TOP)/final.png
@@ -116,3 +128,17 @@ $(TOP)/final.png: $(TOP)/final.def $(ABSTRACT)/dce_slice.lef $(FLOW_DIR)/scripts
 readme-picture: $(BUILD)/dce_top/final.png
 	mkdir -p doc/images
 	convert $< -resize 600x -colors 64 doc/images/dce_top_routed.png
+
+# logic cells per unit of each synthesized level, for the specification's Size section
+.PHONY: unit-cells
+unit-cells:
+	$(PYTHON) scripts/unit_cells.py $(BUILD)/dce_slice/synth/synth.v \
+	  --unit '^g_copy=Copy units (three)' --unit '^g_fill=Fill packers (four)' \
+	  --unit '^u_bank_xbar=Bank crossbar' --unit '^g_bank=Bank wrappers and clock gates' \
+	  --unit '^u_offset_queue|^g_offset=Offset queues' --unit '^u_tile_ctrl=Tile control' \
+	  --unit '^u_drain=Drain' --unit '^u_mbist=BIST' --unit '.=Port registers and glue'
+	$(PYTHON) scripts/unit_cells.py $(BUILD)/dce_top/synth/synth.v \
+	  --unit '^g_decoder=Decoders (four)' --unit '^u_dispatch=Dispatch' --unit '^u_write=Write engine' \
+	  --unit '^u_staging|^g_staging=Staging' --unit '^u_stream=Stream input' --unit '^u_regs=AHB registers' \
+	  --unit '^u_tap=TAP' --unit '^u_mbist=BIST' --unit '^u_reset=Reset controller' \
+	  --unit '^u_lanes=Lane routing' --unit '.=Slice port drivers and glue'

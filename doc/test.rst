@@ -17,15 +17,25 @@ listed case that passes also fails, so that the list is kept current.
 
    * - Bench, case
      - Miss
-   * - Decoder, ``model_full`` and ``case_peak0``
+   * - Decoder, ``model_full`` and ``case_peak_short0``
      - Chunks take more than the bench's 100 cycles of overhead over their
        symbol count: up to 254 cycles on chunks of 730 to 1,032 symbols, and
-       up to 226 on chunks of about 120 symbols. The cause has not been
-       traced. The sustained run of the top still reaches its target.
+       up to 226 on chunks of about 120 symbols. The decoder waits for the
+       next chunk's table. In ``model_full`` two consecutive tables need 560
+       to 620 of the ring's 512 slots, so the fill waits for the running
+       chunk to stop. Chunk 1 takes 1,136 cycles: 90 waiting for its table,
+       15 for the swap, 951 symbols, 67 stalls of the symbol loop and 13 of
+       pipeline. In ``case_peak_short0`` (chunks of the earlier peak case) the build of about 320 cycles outlasts a
+       decode of about 140, and chunk 2 takes 340 cycles, 184 of them waiting
+       for its table. The decoder's logic is not at fault. The sustained run
+       of the top still reaches its target.
    * - Slice, ``sustained_crowded``
      - A copy ends up to 179 cycles (three copy units) or 210 cycles (four)
-       after its tile is filled, against the bench's 150, when every tile
-       of the slice is busy.
+       after its tile is filled, against the bench's 150, when three tiles
+       fill and copy at once. The copy units lose steps to bank conflicts
+       with each other. Job 1 is 672 bytes behind when its fill ends and
+       needs 113 more steps, of which 50 are first refused. The scheduler is
+       not at fault.
 
 Flat timing and target checks
 -----------------------------
@@ -134,3 +144,64 @@ under a minute.
 
 ``make signoff`` runs both after the sign-off runs. Results are in
 ``runs/scan_xprop.rst``.
+
+Continuous integration
+----------------------
+
+CI runs ``bash .ci/run``, which checks that the tools are installed and runs
+``make ci``. The steps run side by side in five chains, each chain in its
+own order:
+
+.. list-table:: CI chains
+   :header-rows: 1
+
+   * - Chain
+     - Steps, in order
+     - Cores
+   * - Model and units
+     - ``model-selftest``, ``unit-benches``
+     - 1, and 4 while a bench is built
+   * - Slice bench
+     - ``slice-bench``: sign-off's lock, design, bench, coverage and
+       mutants checks on the slice
+     - 4
+   * - Top bench
+     - ``top-bench``: the same checks on the top
+     - 5
+   * - Slice flow
+     - ``slice-synth``, ``slice-place``, ``slice-equiv`` (the placed
+       netlist against the RTL), ``slice-floorplan-check``, ``slice-early``
+       (sign-off's early checks on the placed DEF)
+     - 4, then 3 for the early run
+   * - Top flow
+     - ``top-synth``, ``top-early`` (sign-off's early checks on the
+       synthesized netlist)
+     - 4, then 2 for the early run
+
+The cores are those of a budget of 14, which ``.ci/run`` sets to one less
+than the machine's cores through ``CI_CORES``. Each sign-off run gets its
+share of the budget as ``-j``, and the shares scale with ``CI_CORES``.
+Synthesis, placement and the proof use four threads each, on top of the
+budget, for the first few minutes. The top is synthesized with the slice as
+a black box, so its chain waits for nothing of the slice's. The two benches,
+whose 50 mutants each rerun the bench, and the slice's early run, which times
+six scenes one core each, are the longest steps and get the largest
+shares.
+
+A local run of ``bash .ci/run`` with ``CI_CORES=14``, on the 15-core machine
+while other jobs shared it, took 17 minutes (1,006 s), against 41 to 45
+minutes with the steps one after another. The top bench set that time. The
+slice bench took 870 s, the slice's chain 845 s (its early run 631 s) and the
+top's chain 605 s.
+
+Each step writes its output to ``build/ci/STEP.log`` and its verdict and time
+to ``build/ci/STEP.result``. A line is printed as each step starts and ends,
+then every log in the order of the table, then a table of verdicts and times
+and the line ``N passed, M failed``. A step that fails does not stop the
+other chains. Where synthesis or placement fails, the later steps of its
+chain are not run and are counted as failed, and a step with no result also
+counts as failed. ``make ci`` exits non-zero on any failure.
+
+To see a failure counted, name steps in ``CI_FAIL`` (for example
+``CI_FAIL="slice-place top-synth" make ci``), whose commands are then
+replaced by ``false``.

@@ -156,8 +156,8 @@ def main():
         emit(f"model_faults{k // 6}", rows, grant=40, gap=10)
 
     # chunks of the engine's bench cases
-    for name, overhead in (("sustained", 100), ("peak", 100), ("mixed", 0), ("errors", 0),
-                           ("limits", 0), ("matches600", 0)):
+    for name, overhead in (("sustained", 100), ("peak", 100), ("peak_short", 100), ("mixed", 0),
+                           ("errors", 0), ("limits", 0), ("matches600", 0)):
         for k, rows in enumerate(split(from_case(name))):
             emit(f"case_{name}{k}", rows, overhead=overhead)
 

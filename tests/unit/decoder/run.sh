@@ -12,10 +12,11 @@ cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_22
 # tables need 560 to 620 slots of the 512 in the ring, so the fill waits for
 # the running chunk to stop. Its chunk 1 takes 1,136 cycles: 90 waiting for
 # the table, 15 swapping it in, 10 to the first symbol, 951 symbols, 67 loop
-# stalls (55 on a full record queue) and 3 to lane_last. In case_peak0 a
+# stalls (55 on a full record queue) and 3 to lane_last. In case_peak_short0,
+# from the earlier peak case, a
 # build of about 320 cycles outlasts a decode of about 140. Its chunk 2 takes
 # 340 cycles: 184 waiting for the table, 15 swap, 10, 128 symbols and 3.
-listed_misses="model_full case_peak0"
+listed_misses="model_full case_peak_short0"
 
 # generate cases, own and from the reference model
 python3 "$root/tests/unit/decoder/gen_cases.py" --out "$out/cases" --seed "${SEED:-1}"

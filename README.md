@@ -54,7 +54,7 @@ step.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: everything CI runs (`make ci`) |
+| `bash .ci/run` | The test command: everything CI runs (`make ci`), side by side, in about 17 minutes |
 | `make sim` | Every bench run on the RTL, with Verilator |
 | `make unit` | The unit benches of the decoder, the slice and the top's units |
 | `make model-test` | The reference model's self-test |
@@ -63,7 +63,8 @@ step.
 | `make place` | Floorplan and place both levels |
 | `make check-floorplan` | Hold the placed design to the floorplan and scan targets |
 | `make finish-slice finish-top` | Clock trees, routing, GDS, the slice's abstract and views |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, netlist, SPEF, SDC of both modes, LEF and SS, TT and FF Liberty of both levels, with a manifest, in `build/handoff` ([doc/handoff.rst](doc/handoff.rst)) |
+| `make handoff-timing` | Port paths of the top's timing views against the routed top at SS and FF |
 | `make signoff` | Every level from the RTL to GDS, the whole sign-off of each, then the own scripts |
 | `make scan-sim xprop-sim flat-timing check-targets` | The project's own scan, four-state, flat-timing and target checks ([doc/test.rst](doc/test.rst)) |
 | `make signoff-bench` | Sign-off's bench check on both levels |
@@ -75,6 +76,7 @@ step.
   [unit interfaces](doc/units.rst)
 - [Floorplan](doc/floorplan.rst), [power grid](doc/power_grid.rst) and
   [integration notes](doc/integration.rst)
+- [Hand-off](doc/handoff.rst): the files of both levels and their timing views
 - [Design review](doc/design_review.rst)
 - [Bench runs](tb/README.rst), [tests](doc/test.rst) and
   [bench cases](tests/cases/README.rst)
