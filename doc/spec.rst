@@ -648,3 +648,9 @@ Changes after the freeze:
        (AND2 and OA222 gates), so ``core_por_n`` reached the core's flops
        by a path that the crossing check could not prove closed with
        ``test_mode`` at 0
+   * - The dispatcher's count of released chunks per decoder is five bits
+       wide instead of three
+     - The ``reclaim`` bench run: a decoder that released more than seven
+       short chunks while the reclaim queue's head waited on a long chunk
+       wrapped the count, so the queue never popped again and the engine
+       stopped taking packets

@@ -250,7 +250,8 @@ module dispatch (
   logic [4:0]       reclaim_count;
   logic             reclaim_push;
   logic             reclaim_pop;
-  logic [3:0][2:0]  released;
+  // Up to all sixteen queue entries can be one decoder's released chunks
+  logic [3:0][4:0]  released;
   logic [1:0]       head_dec;
 
   logic bind_good;
@@ -603,8 +604,8 @@ module dispatch (
       end
       reclaim_count <= reclaim_count + {4'd0, reclaim_push} - {4'd0, reclaim_pop};
       for (int d = 0; d < 4; d++) begin
-        released[d] <= released[d] + {2'd0, dec_release[d]}
-                       - {2'd0, reclaim_pop && reclaim_good[reclaim_head] && head_dec == d[1:0]};
+        released[d] <= released[d] + {4'd0, dec_release[d]}
+                       - {4'd0, reclaim_pop && reclaim_good[reclaim_head] && head_dec == d[1:0]};
       end
     end
   end
