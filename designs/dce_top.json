@@ -93,7 +93,9 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=bist",
-      "+test=regs"
+      "+test=regs",
+      "+test=fill_queues",
+      "+test=reclaim"
     ],
     "timescale": "1ns/1ps"
   },

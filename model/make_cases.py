@@ -482,6 +482,43 @@ def case_mixed():
     return case
 
 
+def case_fill_queues():
+    case = Case("fill_queues", 9)
+    rng = case.rng
+    source = TextSource(rng)
+
+    # fill slices 1 to 3 with slow overlapping copies and slice 0 with tiny chunks
+    for group in range(4):
+        case.add("tiny", source.chunk(16))
+        for number in range(3):
+            data, tokens = model.build_from_pieces([(random_bytes(rng, 17), 4096 - 17, 17)])
+            case.add(f"offset 17 copy {group}.{number}", data, tokens=tokens)
+    case.add("tiny", source.chunk(16))
+
+    # add matches without literals, for two bytes a cycle on every lane
+    for number in range(16):
+        size = 2560 - rng.randrange(0, 640)
+        data, tokens = short_match_chunk(rng, size=size, run=(0, 0))
+        case.add(f"matches only {number}", data, tokens=tokens)
+    return case
+
+
+def case_reclaim():
+    case = Case("reclaim", 808)
+    rng = case.rng
+    source = TextSource(rng)
+
+    # let one decoder release more than seven tiny chunks behind a long one
+    # The dispatcher counts each decoder's released chunks until their words
+    # leave staging in arrival order, which can be every entry of its queue.
+    for group in range(12):
+        data, tokens = short_match_chunk(rng, size=rng.randint(4096, 4096), run=(0, 0), length=(3, 8))
+        case.add(f"matches only {group}", data, tokens=tokens)
+        for number in range(3):
+            case.add("tiny", source.chunk(rng.randint(8, 24)))
+    return case
+
+
 CASES = {
     "sustained": case_sustained,
     "peak": case_peak,
@@ -489,6 +526,8 @@ CASES = {
     "errors": case_errors,
     "matches600": case_matches600,
     "mixed": case_mixed,
+    "fill_queues": case_fill_queues,
+    "reclaim": case_reclaim,
 }
 
 

@@ -1847,6 +1847,48 @@ module dce_tb;
     wait_traffic(20000);
   endtask
 
+  // Slices 1 to 3 take slow copies and slice 0 tiny chunks while the write
+  // channel is held, and four match-only chunks wait in staging behind them.
+  // The release writes the tiny chunks first, so that only slice 0 has free
+  // tiles and its four lanes start together at two bytes a cycle.
+  task automatic run_fill_queues();
+    localparam int HELD = 21;
+    load_case("fill_queues");
+    if (error_count != 0)
+      return;
+
+    // check the layout of the held chunks
+    if (n_chunks <= HELD) begin
+      fail($sformatf("fill_queues case holds %0d chunks, more than %0d needed", n_chunks, HELD));
+      return;
+    end
+    for (int i = 0; i < HELD; i++) begin
+      if ((i % 4 == 0 && i < 17) ? c_out_len[i] > 64 : c_out_len[i] < 1024) begin
+        fail($sformatf("fill_queues chunk %0d has %0d bytes, against the layout of the run", i, c_out_len[i]));
+        return;
+      end
+    end
+
+    power_up(1'b1, 1'b0);
+    write_ctrl(1'b1, 4'h0, 3'h0);
+    @(negedge core_clk);
+    hold_aw = 1'b1;
+    hold_w = 1'b1;
+    queue_range(0, HELD - 1);
+    step("write channel held until 21 chunks are in");
+    for (int i = 0; i < 20000 && packets_in < HELD; i++)
+      @(negedge core_clk);
+    if (packets_in < HELD)
+      fail($sformatf("only %0d of %0d held chunks entered", packets_in, HELD));
+    core_cycles(200);
+    hold_aw = 1'b0;
+    hold_w = 1'b0;
+    last_progress = cycle;
+    step("write channel released");
+    queue_range(HELD, n_chunks - 1);
+    wait_traffic(20000);
+  endtask
+
   // wait for the write channel to be in the middle of a long burst
   task automatic wait_mid_burst(input int min_beat, input int limit);
     for (int i = 0; i < limit; i++) begin
@@ -2365,6 +2407,8 @@ module dce_tb;
       "fabric_reset":   run_fabric_reset();
       "bist":           run_bist();
       "regs":           run_regs();
+      "fill_queues":    run_fill_queues();
+      "reclaim":        run_case("reclaim", 20000);
       default:          fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -10,7 +10,7 @@ TB_RTL     := $(wildcard rtl/common/*.sv) $(wildcard rtl/decoder/*.sv) $(wildcar
               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 TB_SOURCES := tb/dce_tb.sv
 TB_BINARY  := $(TB_BUILD)/obj/dce_tb
-TB_RUNS    := sustained peak limits errors matches600 backpressure core_reset fabric_reset bist regs
+TB_RUNS    := sustained peak limits errors matches600 backpressure core_reset fabric_reset bist regs fill_queues reclaim
 TB_PERIOD  ?= 1.176
 
 .PHONY: sim sim-build
