@@ -549,7 +549,7 @@ Size
 The first plan counted 24,000 cells for a slice and 17,000 for the top's own
 logic, 113,000 in all. Synthesis of the full RTL corrected it at RTL freeze.
 A slice holds about 44,000 logic cells with three copy units, and the top
-about 53,000 to 55,000, because each of the four decoders keeps the state that a
+about 53,000, because each of the four decoders keeps the state that a
 one-symbol-a-cycle loop needs. The engine is therefore about 229,000 logic
 cells (four slices and the top), twice the first plan. The size checks stand at twice the planned
 figure of each level: 48,000 cells for a slice, from the first plan, and
@@ -557,9 +557,10 @@ figure of each level: 48,000 cells for a slice, from the first plan, and
 
 ``scripts/unit_cells.py`` gives each unit's share of a synthesized netlist.
 It counts registers, clock gates and macros by their RTL names and every gate
-with the unit of the nearest named cell that it drives. Buffers and ties are
+with the unit of the nearest named cell that it drives. The count of a level
+moves by up to about 2,000 cells between syntheses of nearly equal RTL. Buffers and ties are
 left out, as in the size check. The figures below come from the synthesis
-of the RTL at commit 110ad34 (``python3 scripts/unit_cells.py`` on each
+of the RTL at commit 1ab2735 (``python3 scripts/unit_cells.py`` on each
 ``build/LEVEL/synth/synth.v``, with the unit patterns of the Makefile's
 ``unit-cells`` target).
 
@@ -595,29 +596,29 @@ of the RTL at commit 110ad34 (``python3 scripts/unit_cells.py`` on each
    * - Unit
      - Logic cells
    * - Decoders (four)
-     - 34,167
+     - 33,037
    * - Write engine
-     - 8,167
+     - 8,014
    * - Dispatch
-     - 5,150
+     - 5,105
    * - Slice port drivers and glue
-     - 2,829
+     - 2,619
    * - Staging
-     - 1,234
-   * - BIST
-     - 1,015
+     - 1,181
    * - Stream input
-     - 950
+     - 936
+   * - BIST
+     - 906
    * - AHB registers
-     - 472
+     - 474
    * - Lane routing
-     - 344
+     - 340
    * - TAP
-     - 218
+     - 191
    * - Reset controller
-     - 58
+     - 44
    * - Total
-     - 54,604
+     - 52,847
 
 RTL freeze
 ----------
