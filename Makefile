@@ -41,12 +41,13 @@ signoff-early: place-slice synth-top
 
 # every level to GDS, then the whole sign-off of each, the slice first, then
 # the flat timing and the target checks of the final layouts, the scan shift
-# simulation of the final netlists and the four-state run of the RTL
+# simulation of the final netlists, the four-state run of the RTL and the peak
+# window's check
 signoff: synth-slice finish-slice synth-top finish-top
 	$(SIGNOFF) signoff/dce_slice.toml --out $(BUILD)/signoff/dce_slice
 	$(SIGNOFF) signoff/dce_top.toml --out $(BUILD)/signoff/dce_top
 	$(MAKE) flat-timing check-targets
-	$(MAKE) scan-sim xprop-sim
+	$(MAKE) scan-sim xprop-sim peak-check
 
 # flat timing of the final top with its four slices, each mode at each corner
 # The targets read the final layouts as they stand and build nothing; a missing
