@@ -8,7 +8,7 @@ scripts in ``flow/scripts``. The tools that run them are named in
 ``tools/``.
 
 Figures measured on the layouts come from run ``route-9`` (slice) and run
-``route-top-9`` (top), whose floorplan, placement, clock tree, routing and
+``route-top-10`` (top), whose floorplan, placement, clock tree, routing and
 finish were built with the flow and settings of commit ``59ac3f0``. Where a
 figure comes from an earlier run, that run is named.
 
@@ -247,8 +247,8 @@ is two slices of 206.496 um, the channel of 9.96 um and two tracks to spare,
 rounded up to 7,835 sites (423.09 um), and two slices of 129.33 um and the
 band of 95.85 um high (354.51 um, 1,313 rows).
 
-The band holds the top's logic (54,614 logic cells after synthesis in
-``route-top-9``) and six macros: two 33.25 x 84 um staging SRAMs and four
+The band holds the top's logic (52,857 logic cells after synthesis in
+``route-top-10``) and six macros: two 33.25 x 84 um staging SRAMs and four
 8.36 x 28 um table register files. Its height is set by the staging SRAMs,
 not by the logic. With their halos and about 5 um of rows and routes above
 and below them, it is 95.85 um (355 rows), from y = 130.41 to 226.26 um.
@@ -261,28 +261,28 @@ and below them, it is 95.85 um (355 rows), from y = 130.41 to 226.26 um.
      - Source
    * - Die
      - 425.25 x 356.67 um (1.19:1)
-     - floorplan of ``route-top-9``
-   * - Top cells after the scan swap (54,717 cells, 14,806 scan
+     - floorplan of ``route-top-10``
+   * - Top cells after the scan swap (52,950 cells, 14,814 scan
        flip-flops)
-     - 9,546 um2
-     - floorplan of ``route-top-9``
-   * - Top cells after placement (60,629 cells, 5.7% more)
-     - 10,091 um2
-     - placement of ``route-top-9``
-   * - Top cells routed (68,259 cells, 14.3% more than after the scan swap)
-     - 10,914 um2
-     - final DEF of ``route-top-9``
+     - 9,449 um2
+     - floorplan of ``route-top-10``
+   * - Top cells after placement (58,892 cells, 5.9% more)
+     - 10,005 um2
+     - placement of ``route-top-10``
+   * - Top cells routed (66,661 cells, 14.1% more than after the scan swap)
+     - 10,783 um2
+     - final DEF of ``route-top-10``
    * - Free area of the band, less the SRAMs and their halos
      - 33,247 um2
-     - floorplan of ``route-top-9``
+     - floorplan of ``route-top-10``
    * - Cells and taps over the free area of the band
-     - 29.7% placed, 32.1% routed
-     - ``scripts/check_floorplan.py`` on the placement of ``route-top-9``,
+     - 29.5% placed, 31.7% routed
+     - ``scripts/check_floorplan.py`` on the placement of ``route-top-10``,
        and its rule on the final DEF, fill left out
    * - Core utilization, slices included
      - 82.4% placed, 83% routed
      - ``scripts/check_floorplan.py``, and the finish report of
-       ``route-top-9`` (124,464 um2)
+       ``route-top-10`` (124,333 um2)
 
 The routed band is at a third of its free area, well below the 60% that the
 checks allow. A taller band would make the engine squarer, but it would
@@ -312,7 +312,7 @@ only lengthen the wires between the slices' ports and the decoders.
      - 217.56, 1.08
      - R180
 
-The two slices of a row are 9.912 um apart in ``route-top-9``. The slices' M5
+The two slices of a row are 9.912 um apart in ``route-top-10``. The slices' M5
 pins are on the 48 nm track grid. A slice in R0 or MX keeps them on the top's
 tracks with its x on that grid, and one in MY or R180 with its x 24 nm off
 it. The settings ask for 9.96 um, which that rule allows. The script moves
@@ -324,19 +324,19 @@ Band
 ~~~~
 
 The band holds, from west to east, the stream input's data registers at the
-west edge (x = 24 to 31 um), the two staging SRAMs (MY and R0, pins facing
+west edge (x = 24 to 39 um), the two staging SRAMs (MY and R0, pins facing
 one 15 um channel), and the dispatcher and the four decoders around their
 table SRAMs at the centre. The tables form two MY and R0 pairs with 8 um
-channels, 10 um apart and centred on the die. In ``route-top-9`` the AHB
+channels, 10 um apart and centred on the die. In ``route-top-10`` the AHB
 registers, the TAP and the write engine's statistics counters are placed in
 the channel between the two southern slices, near the south pins.
 
 The write engine is given no region, and it stands where the placer puts
-it. In ``route-top-9`` that is the east part of the band. Its first loads on
-the slices' drain buses lie in x between the drain pins of the eastern
-slices, and its write data registers lie against the east edge. The table
-gives the x range of each group in the final DEF of ``route-top-9``, as a
-share of the die's width of 425.25 um.
+it. In ``route-top-10`` that is the east part of the band. Its first loads
+on the slices' drain buses lie at the drain pins of the eastern slices, and
+its write data registers lie against the east edge. The table gives the x
+range of each group in the final DEF of ``route-top-10``, as a share of the
+die's width of 425.25 um.
 
 .. list-table::
    :header-rows: 1
@@ -356,30 +356,30 @@ share of the die's width of 425.25 um.
      - 68% to 75%
    * - First loads of the four ``drn_data`` buses in ``u_write``
      - 1,024
-     - 291.8 to 311.3
-     - 69% to 73%
+     - 288.5 to 311.3
+     - 68% to 73%
    * - Status registers (``u_write.status_*``)
      - 70
-     - 280.3 to 291.1
-     - 66% to 68%
+     - 272.7 to 281.6
+     - 64% to 66%
    * - Write address registers (``u_write.m_axi_awaddr``, ``awlen``,
        ``awcache``, ``awprot``)
      - 51
-     - 289.5 to 326.8
-     - 68% to 77%
+     - 282.5 to 368.8
+     - 66% to 87%
    * - Write buffer (``u_write.buffer``)
      - 512
-     - 345.2 to 388.8
-     - 81% to 91%
+     - 343.7 to 394.7
+     - 81% to 93%
    * - Write data registers (``u_write.out_data``, ``out_strobes``,
        ``out_last``, ``out_show``)
      - 579
-     - 399.8 to 423.4
-     - 94% to 99.6%
+     - 404.1 to 423.4
+     - 95% to 99.6%
 
 The drain buses of the western slices therefore cross about 160 to 205 um of
-the band to the write engine. The write address registers lie 99 to 136 um
-from their ``m_axi_`` pins, and the write data registers at most 36 um from
+the band to the write engine. The write address registers lie 59 to 143 um
+from their ``m_axi_`` pins, and the write data registers at most 25 um from
 theirs.
 
 Ports
@@ -395,11 +395,11 @@ Ports
    * - ``s_axis_``
      - west, within the band
      - 131
-     - M4 (80), M6 (51)
+     - M4 (83), M6 (48)
    * - ``m_axi_``
      - east, within the band
      - 365
-     - M4 (204), M6 (161)
+     - M4 (208), M6 (157)
    * - ``ahb_``, ``sts_``, ``jtag_``, scan, clocks and resets
      - south, within 60 um of the centre
      - 338
@@ -407,18 +407,18 @@ Ports
 
 The floorplan holds the west and east groups to y = 132.41 to 224.26 um, the
 band less 2 um at each end, and the south group to x = 152.62 to 272.62 um.
-The counts and the split between M4 and M6 are those of ``route-top-9``, and
+The counts and the split between M4 and M6 are those of ``route-top-10``, and
 the pin placer may change the split in another run.
 
-The ``m_axi_`` outputs meet timing with room. In ``route-top-9``, read with its
-final parasitics and the func constraints, the worst of the 343 outputs that
-are not constant has a setup slack of +155.9 ps at SS
-(``m_axi_wdata[149]``, from ``u_write.out_show``, which drives the
+The ``m_axi_`` outputs meet timing with room. In ``route-top-10``, read with
+its final parasitics and the func constraints, the worst of the 343 outputs
+that are not constant has a setup slack of +126.8 ps at SS
+(``m_axi_wstrb[6]``, from ``u_write.out_show``, which drives the
 multiplexers of the data outputs through a buffer tree). The write address
-outputs, whose registers lie farthest from the pins, have at least +176.1 ps
-(``m_axi_awaddr[43]``). The worst hold slack of the
-outputs is +43.6 ps at FF (``m_axi_wstrb[20]``), and the worst input path,
-from ``m_axi_wready``, has +114.5 ps of setup slack at SS.
+outputs, whose registers lie farthest from the pins, have at least +151.1 ps
+(``m_axi_awprot[2]``). The worst hold slack of the outputs is +54.6 ps at FF
+(``m_axi_wstrb[12]``), and the worst input path, from ``m_axi_wready``, has
++76.9 ps of setup slack at SS.
 
 The south pins reach the band through the channel between the two southern
 slices and on M7 over them. The channel also carries the clock trunk.
@@ -431,7 +431,7 @@ the top blocks M1 to M5, except 0.5 um along its port edge where the pins are
 reached, and blocks M6 for signals except in the slice's two stripes, which
 it takes from the slice's settings. The M6 blockage does not apply to supply
 nets, so the M7 straps join the slice's M6 pins. The global routing of
-``route-top-9`` used 11.3% of the tracks with no overflow.
+``route-top-10`` used 11.4% of the tracks with no overflow.
 
 Power grid
 ~~~~~~~~~~
@@ -475,7 +475,7 @@ M7, in the band and onto the slices' pins, are drawn with a cut pitch of
 0.078 um and those from M8 to M9 with 0.114 um, because the default arrays
 break the kit's via spacing. M8 and M9 are given resistances of 8.4e-3 and
 8.9e-3 ohm a square, which the platform leaves out. The grid is sized in the
-power grid document, and the straps in the final DEF of ``route-top-9`` have
+power grid document, and the straps in the final DEF of ``route-top-10`` have
 these widths and pitches. The top's power pins are 42 ``VDD`` and 43 ``VSS``
 straps on M9.
 
@@ -488,7 +488,7 @@ scan flip-flop has only QN, so every chain inverts at each stage. The test
 enable (SE) of every clock gate is connected to ``scan_en`` in the same step,
 so that the gated flip-flops shift. Synthesis ties SE low on the gates it
 infers (``clockgate$N``), which are 1,587 of the slice's 1,599 gates and 1,774
-of the top's 1,784 in ``route-9`` and ``route-top-9``.
+of the top's 1,784 in ``route-9`` and ``route-top-10``.
 
 A first placement by wire length then places the flip-flops, and the chains
 are stitched by location: the flip-flops of a domain are cut into strips of
@@ -523,13 +523,13 @@ placement follows, and repair builds the buffer tree of ``scan_en``.
      - 611 to 612
 
 The lengths are those stitched in the placement of ``route-9`` (9,989
-flip-flops) and of ``route-top-9`` (14,806).
+flip-flops) and of ``route-top-10`` (14,814).
 
 No chain is longer than 700 flip-flops, and no chain crosses a clock
 domain. The first stages of the synchronizers, both stages of the reset
 synchronizers and the TAP's flip-flops on ``jtag_tck`` stay off the chains.
 They are found by name (``scan_skip`` in each level's settings) and by
-clock, and in ``route-top-9`` they are 71 flip-flops of the top. The slice
+clock, and in ``route-top-10`` they are 71 flip-flops of the top. The slice
 keeps none off its chains. Slice ``s`` takes ``scan_in[16s+15:16s]`` and
 drives ``scan_out[16s+15:16s]`` through its instance's ports, as wired in the
 RTL.
@@ -558,10 +558,10 @@ centre of the band. The settings are in each level's ``setup.tcl``.
 The slice's placed cells and taps take 0.39 of the area that its macros and
 their halos leave free (``route-9``). A density of 0.55 keeps the logic
 together and leaves a third of the local room for the clock tree, hold
-buffers and timing repair. The top's band needs only 0.30 (``route-top-9``),
+buffers and timing repair. The top's band needs only 0.30 (``route-top-10``),
 but at 0.55 each decoder spread over 145 um of it, and the loop of its table
 builder missed by 84 ps (run ``place-4``). At 0.7 the decoders stay compact
-(run ``place-5``), and the global routing of ``route-top-9`` still ends
+(run ``place-5``), and the global routing of ``route-top-10`` still ends
 without overflow.
 
 Repair buffers the slice's nets above 180 um, because a repeater on a shorter

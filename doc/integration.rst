@@ -10,8 +10,9 @@ Every port and register is listed in :doc:`interface`.
 
 Figures measured on the layouts come from the sign-off runs of ``route-8``
 (slice) and ``route-top-8`` (top), given in the run record *Full sign-off of
-both levels*. They will change when those layouts are built again, so each
-figure names the run it comes from.
+both levels*. The pin layers and the clock delay are read from the final top
+layout, ``route-top-10``. All of them will change when the layouts are built
+again, so each figure names the run it comes from.
 
 Pins
 ----
@@ -37,13 +38,13 @@ and is read from the top's final DEF.
      - 130
      - 1
      - west, y 132.41 to 224.26
-     - M4 (79), M6 (52)
+     - M4 (83), M6 (48)
    * - ``m_axi_``
      - write address, data and response channels
      - 5
      - 360
      - east, y 132.41 to 224.26
-     - M4 (212), M6 (153)
+     - M4 (208), M6 (157)
    * - ``sts_``
      - ``valid``, ``ready``, ``data[63:0]``
      - 1
@@ -94,7 +95,7 @@ and is read from the top's final DEF.
      - M9
 
 That makes 834 signal pins, 284 inputs and 550 outputs. The split between M4
-and M6 on the west and east edges is that of ``route-top-8``, and the pin
+and M6 on the west and east edges is that of ``route-top-10``, and the pin
 placer may change it. The supply pins are the vertical M9 straps of the
 engine's grid over the full height of the die (42 of ``VDD`` and 43 of
 ``VSS``).
@@ -244,9 +245,9 @@ to a hub at the centre of the band, which feeds the band's tree and, through
 an H, the four slices. The port budgets count from the mean clock arrival at
 the engine's port registers, so your clock tree must be balanced to those
 registers, with the engine's delay from the pin counted in. That delay is in
-the top's timing views. In the first run of the trunk (``cts-top-1``) the port
-registers saw ``core_clk`` 513.1 ps after the pin at SS and 300.8 ps at FF.
-The run records give no such figure for ``route-top-8``.
+the top's timing views. In ``route-top-10`` the 922 port registers see
+``core_clk`` 466.9 ps after the pin at SS and 272.5 ps at FF on average, by
+the clock report of the finish stage.
 
 Resets
 ------
@@ -575,31 +576,30 @@ The files that you receive for both levels, and the corners and modes of
 their timing models, are described in :doc:`handoff`. The budgets, drivers
 and loads above are those that the constraints in the hand-off carry.
 
+When you time the top from its Liberty view, apply the cell-delay derates
+of the constraints to the view's instance, 0.95 early and 1.05 late. The
+view's setup and hold checks already hold the derates, but its
+clock-to-output arcs carry none. Without the derates its late
+clock-to-output delays are 5% short and its early ones 5% long, which is
+optimistic for both setup and hold at your level. A delay derate leaves the
+checks unchanged, so every arc is then derated once (:doc:`handoff`,
+Derates).
+
 Open items
 ----------
 
-- The top holds 53,182 logic cells against sign-off's size check of 51,000,
-  after duplicated and constant state was removed. The four decoders take
-  about 34,000 of them. The size check stays open.
 - The top's rtl and levels checks passed in runs of their own after its
-  whole run. A whole run of the top, which would end open on its size, has
-  not been made.
+  whole run. A whole run of the top has not been made.
 - DRC ran, as sign-off samples it, on 55 of the slice's 273 windows and 310 of
   the top's 1,548.
-- Sign-off lists the cold reset ``core_por_n`` as a crossing that it does not
-  verify. Synthesis merged the reset synchronizers' test-mode bypass into
-  gates that still reach the core's flip-flops, although with ``test_mode``
-  at 0 their output does not depend on the pin.
 - The slice's hold slack is +3.1 ps at FF on an input port (``route-8``),
   against its own budget of zero hold outside it. Flat timing with the top's
   drivers reads +7.7 ps.
-- The peak run's window holds 12 or 13 tiles in flight, but whether every
-  copy unit copies throughout it cannot be seen at the ports. The peak power
-  above may therefore be below the engine's true peak.
 - The macros have typical timing views only and carry a 10% derate, so every
   timing figure that depends on them is an estimate, as is their power.
-- The slice reaches 26 of 30 mutants only with its port testbench. The
-  design's own bench, the one that counts at a release, catches 24 of 30.
+- The design's own bench now catches, with its new run ``fill_queues``, the
+  two mutants that only the slice's port testbench caught before. Its mutant
+  score is to be confirmed by the sign-off run of this layout.
 - The decoder unit bench lists two cases whose per-chunk overhead exceeds
   the bench's 100 cycles, and the slice unit bench one case whose copies end
   late when every tile is busy (:doc:`test`, Unit benches).
