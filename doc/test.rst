@@ -139,7 +139,7 @@ fails on any unknown sample, a failed bench run, a domain whose reset never
 came, or a run without a verdict. It also reports how many core samples were
 unknown before the reset acted, which shows that the start was unknown.
 ``XPROP_RTL`` points it at another copy of the RTL. Logs, with the command of
-each run beside them (``.cmd``), are in ``build/xprop``. The ten runs take
+each run beside them (``.cmd``), are in ``build/xprop``. The twelve runs take
 under a minute.
 
 ``make signoff`` runs both after the sign-off runs. Results are in
