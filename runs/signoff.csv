@@ -15,18 +15,18 @@ dce_slice,synth_cells,43663
 dce_slice,timed_endpoints,45232
 dce_slice,wire_length_um,446875
 dce_top,bench_output_bytes_per_kcycle,10558
-dce_top,bench_peak_end_ns,1167
-dce_top,bench_peak_start_ns,1049
-dce_top,cell_area_um2,10784.3
+dce_top,bench_peak_end_ns,1545
+dce_top,bench_peak_start_ns,1045
+dce_top,cell_area_um2,10783.1
 dce_top,core_area_um2,149990
 dce_top,die_area_um2,151674
-dce_top,excepted_endpoints,16376
+dce_top,excepted_endpoints,8942
 dce_top,exceptions,13
-dce_top,hold_slack_ns,0.015832
+dce_top,hold_slack_ns,0.015493
 dce_top,max_delays_ns,19.176
 dce_top,period_ns,1.176
-dce_top,power_mw,46.161
-dce_top,setup_slack_ns,0.080655
-dce_top,synth_cells,53272
-dce_top,timed_endpoints,68044
-dce_top,wire_length_um,677119
+dce_top,power_mw,261.636
+dce_top,setup_slack_ns,0.074869
+dce_top,synth_cells,52950
+dce_top,timed_endpoints,68074
+dce_top,wire_length_um,687449
