@@ -355,15 +355,15 @@ cycle of the window, counts 2.4 mW of Liberty power and its 1.5 mW figure.
 All these figures are estimates.
 
 Sign-off's own figure comes from a simulation of the final netlist with
-extracted parasitics, over the window of the peak run. The comparison below
-is that of the earlier window (1,049 to 1,167 ns) and run ``power-1``. On the
-routed slice of ``route-8`` sign-off gave 53.4 mW, of which 40.1 mW are the
-SRAMs' figures, against the model's 49.5 mW. The model was therefore 7% low.
-On the routed top of ``route-top-8`` sign-off gave 46.2 mW for the top's own
-logic, against the model's 40.4 mW, so the model was 12% low there. All four
-figures are estimates, because they rest on the SRAM figures. The
-comparison at the new window and run ``power-2`` will come from the sign-off
-runs ``route-9`` and ``route-top-9``.
+extracted parasitics, over the window of the peak run. On the routed slice
+of ``route-9`` sign-off gave 53.91 mW over the window of run ``power-2``
+(1,045 to 1,545 ns), against the model's 49.93 mW, so the model is 7.4%
+low. On the routed top of ``route-top-10`` sign-off gave 261.64 mW, of which
+each slice instance counts with its own run's 53.91 mW, which leaves
+46.00 mW for the top's own logic against the model's 40.66 mW, 11.6% low.
+All four figures are estimates, because they rest on the SRAM figures. In
+the earlier window and run ``power-1`` the same comparison read 53.4 against
+49.5 mW (``route-8``) and 46.2 against 40.4 mW (``route-top-8``).
 
 The factor of 1.25 is not a margin for this error. It is the IR case of the
 specification, whose static limit of 3% per rail applies at 1.25 times the
@@ -377,30 +377,28 @@ the power, so you can compare the two directly.
    :header-rows: 1
 
    * - Level
-     - Model (``power-1``) low by
+     - Model (``power-2``) low by
      - Drop at sign-off's peak power (estimate)
      - Limit at peak power
      - Margin left
      - Drop may grow by
-   * - Slice, ``route-8``
-     - 7%
+   * - Slice, ``route-9``
+     - 7.4%
      - 0.39% (2.73 mV), ``VDD``
      - 0.5% (3.50 mV)
      - 0.77 mV
      - 28%
-   * - Top, ``route-top-8``
-     - 12%
-     - 1.34% (9.38 mV), ``VDD``
+   * - Top, ``route-top-10``
+     - 11.6%
+     - 1.48% (10.33 mV), ``VDD``
      - 1.9% (13.30 mV)
-     - 3.92 mV
-     - 42%
+     - 2.97 mV
+     - 29%
 
-Both errors fit in the margin left, the slice's with less room (7% of 28%).
-The drops are sign-off's, at its own power, so they already include the
-error of these runs. Note that the top's
-analysis of ``route-top-8`` charges the four slice instances with no power
-(Drop maps, below), so its drop and its margin leave out the slices'
-current.
+Both errors fit in the margin left, with about 20 points to spare. The drops
+are sign-off's, at its own power, so they already include the error of these
+runs. The top's analysis charges each slice instance with its own run's
+power.
 
 IR budget
 ---------
@@ -649,8 +647,11 @@ power. The top's estimate rises from 4.48 to 4.50 mV (0.64%), against its
 budget of 16.63 mV. All these figures are estimates, because they rest on
 the SRAM figures.
 
-The grid therefore stays as sized. The drop at the power of the new peak
-window is measured by the sign-off runs ``route-9`` and ``route-top-9``.
+The grid therefore stays as sized. The sign-off runs of ``route-9`` and
+``route-top-10`` measured the drop at the power of the new window: 0.39% in
+the slice and 1.48% at the top at peak power, and at most 2.33% at a slice
+instance and 1.84% at the top at 1.25 times peak power (``make
+check-targets``), against 3%.
 
 Bumps and sign-off's sources
 ----------------------------
@@ -691,15 +692,15 @@ instance and scaled by 1.25. The drop of ``VSS`` is its rise. Grey marks
 places without a node of the rail, such as the macros.
 
 ``make check-targets`` adds the top's worst drop, wherever it lies, to the
-slice's worst drop for every instance. On ``route-8`` and ``route-top-8``
-that gives 15.14 mV (2.16%), an upper bound of the slices' figures below.
+slice's worst drop for every instance. On ``route-9`` and ``route-top-10``
+that gives 16.32 mV (2.33%), an upper bound of the slices' figures below.
 
 To write the maps and the table again after a sign-off run, give the run's
 name:
 
 .. code-block:: sh
 
-   make ir-maps IR_RUN="route-8 and route-top-8"
+   make ir-maps IR_RUN="route-9 and route-top-10"
 
 The script ``scripts/ir_maps.py`` reads the ``ir/`` folder (each rail's
 voltages, analysis script and log) and ``report.json`` of
@@ -709,42 +710,39 @@ placements in ``build/dce_top/final.def``. It writes
 file, a line without a number, a node outside the die, a slice without a
 placement, and a worst drop that differs from the analysis log.
 
-The figures below come from copies of the sign-off outputs of ``route-8``
-and ``route-top-8``, whose power is that of the earlier peak window
-(1,049 to 1,167 ns).
+The figures below come from the sign-off runs of ``route-9`` and
+``route-top-10`` (commit 1ab2735), over the peak window of 1,045 to
+1,545 ns.
 
 .. figure:: images/ir_slice_vdd.png
    :width: 100%
 
-   ``VDD`` of the slice at 1.25 times peak power, ``route-8``
+   ``VDD`` of the slice at 1.25 times peak power, ``route-9``
 
 .. figure:: images/ir_slice_vss.png
    :width: 100%
 
-   ``VSS`` of the slice at 1.25 times peak power, ``route-8``
+   ``VSS`` of the slice at 1.25 times peak power, ``route-9``
 
 .. figure:: images/ir_top_vdd.png
    :width: 100%
 
-   ``VDD`` of the top and its slices at 1.25 times peak power, ``route-8``
-   and ``route-top-8``
+   ``VDD`` of the top and its slices at 1.25 times peak power, ``route-9``
+   and ``route-top-10``
 
 .. figure:: images/ir_top_vss.png
    :width: 100%
 
-   ``VSS`` of the top and its slices at 1.25 times peak power, ``route-8``
-   and ``route-top-8``
+   ``VSS`` of the top and its slices at 1.25 times peak power, ``route-9``
+   and ``route-top-10``
 
 .. include:: ir_table.rst
 
-The instance power of the top's sign-off in ``route-top-8`` is 0.0 W for
-each slice, and so is what its drop analysis charges them with. The top's
-drop at a slice, 0.04 to 0.18 mV at peak power, therefore leaves out the
-slices' own 53.4 mW each. The analysis of the placed levels, which charges
-them, read 2.2 mV over a slice (run ``ir-2``, Drop per level, above). Until
-a sign-off run of the top charges the slices, the slices' rows of the table
-understate their drop. The sum of ``make check-targets`` is larger, but it
-rests on the same analysis of the top.
+The first sign-off run of the top (``route-top-8``) charged each slice with
+0.0 W, because the slice's own run had not ended when the top's started, so
+its drop at the slices left out their current. The runs above were made in
+order, slice first, and the top's report says that each slice counts with
+the 53.91 mW of its own run.
 
 Known limits
 ------------
@@ -755,5 +753,6 @@ the RTL. The power of the clock pins is therefore an upper bound. Gates take
 an activity propagated from their inputs, not a simulated one, and carry no
 glitches. The regions assume that each block stays where the floorplan puts
 it. Sign-off's power of the final netlists has been compared with the model
-on ``route-8`` and ``route-top-8`` only, in the earlier peak window and with
-run ``power-1`` (Comparison with sign-off, above).
+on ``route-9`` and ``route-top-10`` in the window of run ``power-2``, and on
+``route-8`` and ``route-top-8`` in the earlier one (Comparison with
+sign-off, above).
