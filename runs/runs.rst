@@ -263,8 +263,10 @@ check after routing; overflow is that of the routing stage's global route.
 The slice of ``route-6`` and the top of ``route-top-3`` were the layouts of
 the first sign-off runs. Their GDS of the top had the slices misplaced (see
 ``full_signoff.rst``). The runs from ``route-7`` and ``route-top-4`` on,
-with the slice of ``route-8`` and the top of ``route-top-8`` as the current
-layouts, are in ``full_signoff.rst``.
+up to the slice of ``route-8`` and the top of ``route-top-8``, are in
+``full_signoff.rst``. The closure runs, ``route-9`` (the
+same layout as ``route-8``), ``route-top-9`` and ``route-top-10``, with the
+whole sign-off runs of the current layouts, are in ``closure.rst``.
 
 .. list-table:: Run times of the current layouts
    :header-rows: 1
