@@ -126,9 +126,11 @@ edge, so the slice's way of opening a whole row would hide them. Each window
 is therefore checked against the routed metal before it is cut. Where
 another net's wire lies in line with the pin beyond its inner end, the
 window ends at that wire. A wire beside or over a pin stops the script. In
-run ``handoff-1`` 103 obstructions were cut, 9 of the 834 windows ended
-short at another net's wire, the shortest 0.058 um past the pin, and no
-signal pin lies under or within one spacing of an obstruction of its layer.
+run ``handoff-2`` (``route-top-10``) 106 obstructions were cut and 2 of the
+834 windows ended short at another net's wire. In run ``handoff-1``
+(``route-top-8``) it was 103 and 9, the shortest 0.058 um past the pin, and
+no signal pin lay under or within one spacing of an obstruction of its
+layer; that last check was not repeated on ``handoff-2``.
 
 The power pins of the top are the M9 straps of its grid. Like the slice's M6
 power pins, each lies under an obstruction of its own layer, so that no other
@@ -246,8 +248,8 @@ time after the clock edge at ``core_clk`` at which the input can change,
 and the hold slack of an output is its earliest clock-to-output less the hold
 uncertainty. The ports are set by ``HANDOFF_INPUTS`` and ``HANDOFF_OUTPUTS``.
 
-These figures are from run ``handoff-1``, ``make handoff handoff-timing`` on
-the layouts of ``route-8`` (slice) and ``route-top-8`` (top). Slack is in ps.
+These figures are from run ``handoff-2``, ``make handoff handoff-timing`` on
+the layouts of ``route-9`` (slice) and ``route-top-10`` (top). Slack is in ps.
 
 .. list-table::
    :header-rows: 1
@@ -262,127 +264,127 @@ the layouts of ``route-8`` (slice) and ``route-top-8`` (top). Slack is in ps.
    * - SS
      - ``s_axis_tdata[0]``
      - setup
-     - +1,313.7
-     - +1,313.7
-     - +1,313.7
+     - +1,314.3
+     - +1,314.3
+     - +1,314.3
      - 0.0
    * - SS
      - ``s_axis_tdata[0]``
      - hold
-     - -307.6
-     - -307.6
-     - -307.6
+     - -303.1
+     - -303.1
+     - -303.1
      - 0.0
    * - SS
      - ``s_axis_tvalid``
      - setup
-     - +1,218.2
-     - +1,218.2
-     - +1,218.2
+     - +1,197.1
+     - +1,197.1
+     - +1,197.1
      - 0.0
    * - SS
      - ``s_axis_tvalid``
      - hold
-     - -356.1
-     - -356.1
-     - -356.1
+     - -353.6
+     - -353.6
+     - -353.6
      - 0.0
    * - SS
      - ``m_axi_wdata[0]``
      - setup
-     - +362.8
-     - +399.0
-     - +361.9
-     - -0.9
-   * - SS
-     - ``m_axi_wdata[0]``
-     - hold
-     - +560.5
-     - +590.2
-     - +560.3
-     - -0.2
-   * - SS
-     - ``m_axi_awvalid``
-     - setup
-     - +437.2
-     - +470.5
-     - +437.0
-     - -0.2
-   * - SS
-     - ``m_axi_awvalid``
-     - hold
-     - +594.0
-     - +625.6
-     - +593.9
-     - -0.1
-   * - FF
-     - ``s_axis_tdata[0]``
-     - setup
-     - +1,273.4
-     - +1,273.4
-     - +1,273.4
-     - 0.0
-   * - FF
-     - ``s_axis_tdata[0]``
-     - hold
-     - -205.3
-     - -205.3
-     - -205.3
-     - 0.0
-   * - FF
-     - ``s_axis_tvalid``
-     - setup
-     - +1,184.8
-     - +1,184.8
-     - +1,184.8
-     - 0.0
-   * - FF
-     - ``s_axis_tvalid``
-     - hold
-     - -202.6
-     - -202.6
-     - -202.6
-     - 0.0
-   * - FF
-     - ``m_axi_wdata[0]``
-     - setup
-     - +703.5
-     - +723.9
-     - +703.0
+     - +385.9
+     - +421.4
+     - +385.4
      - -0.5
+   * - SS
+     - ``m_axi_wdata[0]``
+     - hold
+     - +553.8
+     - +583.2
+     - +553.6
+     - -0.2
+   * - SS
+     - ``m_axi_awvalid``
+     - setup
+     - +435.5
+     - +468.8
+     - +435.1
+     - -0.4
+   * - SS
+     - ``m_axi_awvalid``
+     - hold
+     - +599.9
+     - +631.5
+     - +599.5
+     - -0.4
+   * - FF
+     - ``s_axis_tdata[0]``
+     - setup
+     - +1,275.8
+     - +1,275.8
+     - +1,275.8
+     - 0.0
+   * - FF
+     - ``s_axis_tdata[0]``
+     - hold
+     - -208.2
+     - -208.2
+     - -208.2
+     - 0.0
+   * - FF
+     - ``s_axis_tvalid``
+     - setup
+     - +1,171.4
+     - +1,171.4
+     - +1,171.4
+     - 0.0
+   * - FF
+     - ``s_axis_tvalid``
+     - hold
+     - -199.8
+     - -199.8
+     - -199.8
+     - 0.0
+   * - FF
+     - ``m_axi_wdata[0]``
+     - setup
+     - +719.1
+     - +738.8
+     - +718.7
+     - -0.4
    * - FF
      - ``m_axi_wdata[0]``
      - hold
-     - +311.1
-     - +327.8
-     - +311.0
-     - -0.1
+     - +315.7
+     - +332.6
+     - +315.5
+     - -0.2
    * - FF
      - ``m_axi_awvalid``
      - setup
-     - +758.6
-     - +776.5
-     - +758.3
+     - +754.6
+     - +772.7
+     - +754.3
      - -0.3
    * - FF
      - ``m_axi_awvalid``
      - hold
-     - +323.9
-     - +341.3
-     - +323.8
-     - -0.1
+     - +327.9
+     - +345.3
+     - +327.6
+     - -0.3
 
 The difference is that of the view with derates against the routed top. The
 inputs agree to 0.1 ps. With the derates, the outputs agree within 1 ps, on
 the safe side. Without them the view's outputs are up to 36 ps optimistic for
-setup at SS. The negative hold slack of the inputs at zero input delay means
+setup at SS (35.5 ps on ``m_axi_wdata[0]`` in ``handoff-2``). The negative hold slack of the inputs at zero input delay means
 that an input must be held that long after the clock edge at the pin, because
 the top's registers are clocked 400 to 480 ps later at SS.
 
 What was checked
 ~~~~~~~~~~~~~~~~
 
-In run ``handoff-1`` the top's abstract and the slice's were read together by
+In run ``handoff-1`` (``route-top-8``) the top's abstract and the slice's were read together by
 OpenROAD without an error, and the checks of the windows above were made on
 the written LEF. The views were read for their arcs, and the fast view was
 seen to have its own clock-to-output (``m_axi_awvalid`` 358.4 ps late at FF
