@@ -178,8 +178,9 @@ that the top's levels and power checks find its passing run.
      - ``signoff run -j 8 signoff/dce_top.toml --record``
      - SIGNOFF PASS, 29 checks passed, levels and goals included (96 minutes)
    * - top, release
-     - not run
-     - TOP_RELEASE
+     - ``signoff run -j 12 signoff/dce_top.toml --release --out
+       build/signoff/dce_top.release``, after the whole run had recorded
+     - SIGNOFF PASS, 30 checks passed, record included (72 minutes)
 
 The slice's whole run reads, from its report::
 

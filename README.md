@@ -10,38 +10,42 @@ corner, with 46 SRAM macros.
 
 ![Routed top level: four slices around the band](doc/images/dce_top_routed.png)
 
-The picture is the routed top level of run `route-top-8`, with the slices
+The picture is the routed top level of run `route-top-10`, with the slices
 drawn as their abstracts, made by `make pictures readme-picture`.
 
 ## State
 
-The design is **not signed off**. RTL freeze is declared (the specification's
-last section). Both levels are routed, with GDS, and sign-off has run every
-check on both. The slice's whole run ends in SIGNOFF PASS. The top's whole
-run ended with its size check open, as listed in `signoff/pending`, and two
-failures that each passed in a run of its own afterwards: rtl, once the
-decoders' registers were listed as moved (the project's equivalence check
-proves the final top netlist equal to the RTL), and levels, which had found
-no passing slice run because the slice's final run was still going. A
-whole top run on the same files has not been made since. The figures come
-from the layouts of `route-8` (slice) and `route-top-8` (top), built from
-the files of commit `add8169`, which later commits leave unchanged, and from
-the runs named in the table. `runs/full_signoff.rst` gives the sign-off runs.
+Both levels end a whole sign-off run in **SIGNOFF PASS**, on the files of
+commit `1ab2735` (the slice's layout `route-9`, the top's `route-top-10`),
+the slice's run first so that the top's levels and power checks find it.
+Both levels' release runs (`--release`) also end in SIGNOFF PASS. The
+project's own checks pass on the same layouts: flat timing, the target
+checks with the IR limit at every slice instance, the scan shift, the
+four-state runs and the peak window's check. `signoff/pending` is empty.
+These runs were made in the working build folder, not by `make signoff`
+from a clean checkout, so release 1.0 is not made yet (Open items). RTL
+freeze is declared, with the changes made after it listed in the
+specification. The figures below come from the runs named in the table;
+[runs/closure.rst](runs/closure.rst) gives the sign-off runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | 1,176 ps with 5% OCV | sign-off: slice setup +45.7 ps, hold +3.1 ps; top setup +80.7 ps, hold +15.8 ps | sign-off of `route-8`, `route-top-8` |
-| Flat timing, top with four slices | no negative slack | setup +44.8 ps at SS, hold +7.7 ps at FF, both modes | `make flat-timing` |
+| Core clock at SS, routed and extracted | 1,176 ps with 5% OCV | sign-off: slice setup +45.7 ps, hold +3.1 ps; top setup +74.9 ps, hold +15.5 ps | sign-off of `route-9`, `route-top-10` |
+| Flat timing, top with four slices | no negative slack | setup +44.8 ps at SS, hold +7.7 ps at FF, both modes | `make flat-timing` on `route-9`, `route-top-10` |
 | Sustained throughput | at least 10 bytes per cycle | 10.56 bytes per cycle (`output_bytes_per_kcycle` 10,558) | bench `test=sustained` |
+| Peak window | every copy unit copies a long match and every decoder emits literals | 426 cycles (1,045 to 1,545 ns), 12 of 12 copy units and 4 of 4 decoders in every cycle, banks at 55.7% of the arbiter's maximum | `make peak-check` |
+| Static IR drop at 1.25 x peak power | 3% per rail, slice and top added | at most 2.33% at every slice instance (slice 2.73 mV and top 10.33 mV at peak), top alone 1.84% | sign-off of both levels, `make check-targets` |
+| Power over the peak window (estimate: SRAM figures of the specification) | sized at RTL freeze from the chip current model | slice 53.91 mW, engine 261.6 mW (each slice at 53.91 mW); the model gave 49.93 and 238.70 mW | sign-off power, run `power-2` of the current model |
 | Slice utilization and aspect | about 52% at 1.6:1 | 53.6% of a 206.1 x 128.8 um core, 1.60:1 | `make check-targets` |
 | Channels between slices | at most 10 um | 9.912 um | `make check-targets` |
+| Top die area | at most 155,600 um2 | 151,674 um2 (425.25 x 356.67 um) | sign-off goals |
 | SLVT share | at most 28% per level | slice 0.4%, top 0.1% of the final cells | `make check-targets` |
 | Scan chains | at most 700 flip-flops | 64 slice chains of 624 or 625, 24 top core chains of 611 or 612, the fabric chain of 140 | `make scan-sim` |
-| Static IR drop at 1.25 x peak power | 3% per rail, slice and top added | 2.16% at every slice (slice 2.73 mV and top 9.38 mV at peak), top alone 1.68% | `make check-targets` on sign-off's drops |
-| Cells | slice 24,000 planned (size check 72,000), top 17,000 planned (size check 51,000) | slice 43,634, top 53,182 logic cells | synthesis (`cells.rpt`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 26 and 17 (24 of 30 by the top bench alone), top 28 and 19 | sign-off mutants |
-| Scan shift on the final netlist | every chain | all 16 slice chains; all 89 top chains, then a chunk after the cold reset | `make scan-sim` |
-| No unknown control output after reset | none | none in ten runs from an all-unknown start | `make xprop-sim` |
+| Cells | slice about 44,000 planned (ceiling 48,000, size check 72,000), top about 53,000 (ceiling 106,000, size check 159,000) | slice 43,634, top 52,857 logic cells; about 227,400 in all | synthesis (`cells.rpt`), `make unit-cells` |
+| Mutants caught by the design's own bench | 26 of 30, 14 of 20 in control | slice 26 and 17, top 27 and 19 | sign-off mutants |
+| Coverage | 90% of lines and branches | slice 99.3% and 98.9%, top 99.0% and 98.9% | sign-off coverage |
+| Scan shift on the final netlist | every chain | all 16 slice chains; all 89 top chains, then a chunk after the cold reset | `make scan-sim` on `route-9`, `route-top-10` |
+| No unknown control output after reset | none | none in the twelve bench runs from an all-unknown start | `make xprop-sim` |
 | BIST through the TAP on the final netlist | pass | passes on the slice's and the top's final netlists, from three random starts and all ones | sign-off gate-level simulation |
 
 ## Use
@@ -68,6 +72,9 @@ step.
 | `make signoff` | Every level from the RTL to GDS, the whole sign-off of each, then the own scripts |
 | `make scan-sim xprop-sim flat-timing check-targets` | The project's own scan, four-state, flat-timing and target checks ([doc/test.rst](doc/test.rst)) |
 | `make signoff-bench` | Sign-off's bench check on both levels |
+| `make peak-check` | The peak run with probes in the design: every copy unit and decoder busy in every cycle of the window |
+| `make ir-maps IR_RUN=NAME` | Drop maps of both rails and the table of worst drops, from the last sign-off runs |
+| `make unit-cells` | Logic cells per unit of both synthesized levels |
 | `make pictures readme-picture` | Pictures of the placed and routed layouts |
 
 ## Documents
@@ -80,29 +87,27 @@ step.
 - [Design review](doc/design_review.rst)
 - [Bench runs](tb/README.rst), [tests](doc/test.rst) and
   [bench cases](tests/cases/README.rst)
-- [Run records](runs/runs.rst)
+- [Run records](runs/runs.rst), with the closure of both levels in
+  [runs/closure.rst](runs/closure.rst)
 
 ## Open items
 
-- The top holds 53,182 logic cells (53,172 by sign-off's count) against the size check's 51,000, after
-  duplicated and constant state was removed. The four decoders take about
-  34,000 of them (`dce_top:size` in `signoff/pending`).
-- The peak run's window is the burst of cycles in which 12 or 13 tiles are
-  in flight, but whether every copy unit copies throughout it cannot be seen
-  at the ports (`peak_window`).
-- The slice reaches 26 of 30 mutants only with its port testbench, an extra
-  bench of its sign-off configuration. At a release only the design's own
-  bench counts, which catches 24 of 30.
+- Release 1.0 is not made: `make signoff` has not been run from a clean
+  checkout with an empty build folder, so no `v1.0` tag is set. The sign-off
+  runs above were made in the working build folder, from layouts built from
+  the committed files.
 - The decoder unit bench lists two cases whose per-chunk overhead exceeds
   the bench's 100 cycles, and the slice unit bench one case whose copies end
-  late when every tile is busy ([doc/test.rst](doc/test.rst)).
-- Sign-off lists the cold reset `core_por_n` as a crossing that it does not
-  verify: synthesis merged the reset synchronizers' test-mode bypass into
-  gates that still reach the core's flops, although their output does not
-  depend on it in functional mode.
+  late when every tile is busy. Their causes are traced to the specified
+  behaviour ([doc/test.rst](doc/test.rst)).
 - The slice's hold slack is +3.1 ps at FF on an input port, against its own
   zero-hold budget; flat timing with the top's drivers reads +7.7 ps.
-- The top's rtl and levels checks passed in runs of their own after its
-  whole run; a whole run of the top that ends OPEN has not been made. DRC
-  ran, as sign-off samples it, on 55 of the slice's 273 windows and 310 of
-  the top's 1,548.
+- DRC ran, as sign-off samples it, on 55 of the slice's 273 windows and 310
+  of the top's 1,548; the other windows were not run.
+- The SRAM power figures are the specification's estimates, and the macros
+  have typical-only timing views, so the power, IR and macro timing figures
+  are estimates ([doc/power_grid.rst](doc/power_grid.rst)).
+- The `fill_queues` run catches a fill packer mutant through one stream end
+  that a change of decoder or slice timing can move; the mutant is then to
+  be applied again by hand ([tb/README.rst](tb/README.rst)).
+- No locked limit was found to misstate the requirements.
