@@ -13,6 +13,8 @@ help:
 	@echo "make peak-check check the peak run's window with probes in the design"
 	@echo "make synth      synthesize both levels"
 	@echo "make place      floorplan and place both levels"
+	@echo "make signoff    every level to GDS, the whole sign-off of each and the own checks"
+	@echo "make release    the release runs of both levels, after make signoff"
 	@echo "make ci         what CI runs"
 
 # reference model and bench cases
@@ -48,6 +50,15 @@ signoff: synth-slice finish-slice synth-top finish-top
 	$(SIGNOFF) signoff/dce_top.toml --out $(BUILD)/signoff/dce_top
 	$(MAKE) flat-timing check-targets
 	$(MAKE) scan-sim xprop-sim peak-check
+
+# the release bars of each level, the slice first, each in its own folder; both read the
+# built layouts and the slice's whole run, so they follow make signoff
+.PHONY: release release-slice release-top
+release: release-slice release-top
+release-slice:
+	$(SIGNOFF) signoff/dce_slice.toml --release --out $(BUILD)/signoff/dce_slice.release
+release-top:
+	$(SIGNOFF) signoff/dce_top.toml --release --out $(BUILD)/signoff/dce_top.release
 
 # flat timing of the final top with its four slices, each mode at each corner
 # The targets read the final layouts as they stand and build nothing; a missing
