@@ -8,11 +8,12 @@ supply (``VDD`` and ``VSS``, 0.7 V at the typical corner) and three clocks
 with no phase relation. These notes are for the chip team that places it.
 Every port and register is listed in :doc:`interface`.
 
-Figures measured on the layouts come from the sign-off runs of ``route-8``
-(slice) and ``route-top-8`` (top), given in the run record *Full sign-off of
-both levels*. The pin layers and the clock delay are read from the final top
-layout, ``route-top-10``. All of them will change when the layouts are built
-again, so each figure names the run it comes from.
+Figures measured on the layouts come from the sign-off runs of release 1.0
+(run record *Release 1.0*), made by ``make signoff`` from a clean checkout.
+Its layouts are those of ``route-9`` (slice) and ``route-top-10`` (top).
+The pin layers and the clock delay are read from ``route-top-10``. Figures
+will change when the layouts are built again, so each names the run it
+comes from.
 
 Pins
 ----
@@ -134,39 +135,41 @@ Power at peak
 ~~~~~~~~~~~~~
 
 Peak power is sign-off's power over the window of the peak run
-(``test=peak``, 1,049 to 1,167 ns, 100 core cycles in which 12 or 13 tiles
-are in flight), at the typical corner. Sign-off adds each SRAM's figure from
-the specification, in full, to the power that the Liberty views give, so the
-SRAMs' share is not scaled to their access rate.
+(``test=peak``, 1,045 to 1,545 ns, 426 core cycles in which every copy
+unit copies a long match and every decoder emits literals), at the typical
+corner. Sign-off adds each SRAM's figure from the specification, in full, to
+the power that the macros' Liberty views give, so the SRAMs' share is not
+scaled to their access rate.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Power at peak (mW)
-     - Of which SRAM figures (mW)
+     - Of which macros, SRAM figures and Liberty power (mW)
      - Current at 0.7 V (mA)
      - Run
    * - ``dce_slice``, each of four
-     - 53.4
-     - 40.1
-     - 76.3
-     - sign-off of ``route-8``
+     - 53.91
+     - 41.12
+     - 77.0
+     - release 1.0, sign-off of the slice
    * - ``dce_top``, its own logic and six macros
-     - 46.2
-     - 20.0
-     - 66.0
-     - sign-off of ``route-top-8``
+     - 46.00
+     - 30.29
+     - 65.7
+     - release 1.0, sign-off of the top, less its four slices
    * - Engine
-     - 259.8
-     - 180.4
-     - 371.1
-     - sum, every slice at the slice's figure
+     - 261.64
+     - 194.78
+     - 373.8
+     - release 1.0, sign-off of the top, every slice at the slice's figure
 
 The top's SRAM figures are the specification's 7.0 mW for each staging SRAM
 and 1.5 mW for each decoder table. The grid is sized for 1.25 times peak
-power, 324.8 mW or 464 mA for the engine. At peak, the 32 ``VDD`` bumps
-carry 11.6 mA each on average.
+power, 327.0 mW or 467 mA for the engine. At peak, the 32 ``VDD`` bumps
+carry 11.7 mA each on average. Every power and current figure here rests on
+the SRAM figures and is an estimate.
 
 Drop budget
 ~~~~~~~~~~~
@@ -187,18 +190,19 @@ itself, so its limits are 0.5% and 1.9%, 2.4% together.
    * - Slice
      - 0.625%, 4.38 mV
      - 0.5%, 3.50 mV
-     - 0.39% (2.73 mV), 0.34% (2.37 mV)
-     - sign-off of ``route-8``
+     - 0.39% (2.73 mV), 0.34% (2.39 mV)
+     - release 1.0, sign-off of the slice
    * - Top
      - 2.375%, 16.63 mV
      - 1.9%, 13.30 mV
-     - 1.34% (9.38 mV), 0.76% (5.32 mV)
-     - sign-off of ``route-top-8``
+     - 1.48% (10.33 mV), 0.85% (5.92 mV)
+     - release 1.0, sign-off of the top
 
 A cell in a slice sees both drops. ``make check-targets``, run on the drops
 of those two sign-off runs, adds the top's worst drop to the slice's and
-scales them to 1.25 times peak power. That gives 15.14 mV (2.16%) at every
-slice and 11.73 mV (1.68%) for the top alone, against 21.0 mV (3%). It applies
+scales them to 1.25 times peak power. In release 1.0 that gives 16.32 mV
+(2.33%) at every slice and 12.91 mV (1.84%) for the top alone, against
+21.0 mV (3%). It applies
 the worse rail's drop to both rails, so for ``VSS`` these are upper bounds.
 
 Clocks
@@ -399,10 +403,11 @@ until that clock edge, and an output does not change at its pin before it.
 the scan ports carry nothing, but the last flip-flop of each chain still
 drives its ``scan_out`` bit, so those pins toggle.
 
-With these budgets, sign-off of ``route-top-8`` read a worst setup slack of
-+80.7 ps (functional, SS) and a worst hold slack of +15.8 ps (FF). Timed flat
-with its four slices of ``route-8``, the engine reads +44.8 ps of setup at SS
-and +7.7 ps of hold at FF in both modes (``make flat-timing``).
+With these budgets, sign-off of the top in release 1.0 read a worst setup
+slack of +74.9 ps (functional, SS) and a worst hold slack of +15.5 ps (FF).
+Timed flat with its four slices, the engine reads +44.8 ps of setup at SS
+and +7.7 ps of hold at FF in both modes (``make flat-timing`` of the same
+run).
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~
@@ -487,8 +492,8 @@ clock domain. The 89 chains of the top's ports are:
      - 24
      - 611 or 612
 
-``make scan-sim`` shifted every chain of the final netlists of ``route-8``
-and ``route-top-8``, each marker coming out after exactly the chain's
+``make scan-sim`` of release 1.0 shifted every chain of the final netlists
+of both levels, each marker coming out after exactly the chain's
 length, and at the top then wrote a chunk after the cold reset. A full load
 takes 625 shift cycles, 6.25 us at 100 MHz. The ASAP7 scan flip-flop has
 only an inverting output, so a chain of odd length comes out inverted. The
@@ -564,7 +569,9 @@ read of ``MBIST_STATUS`` 160 ``jtag_tck`` cycles after Update-IR finds the
 run done.
 Draining the engine adds the time its chunks in flight need. In sign-off's
 gate-level runs of the final top netlist of ``route-top-8`` (``test=bist``),
-busy read 1 over 2.8 us of polls, which agrees.
+busy read 1 over 2.8 us of polls, which agrees. The gate-level runs of
+release 1.0 passed the same BIST run on both levels' final netlists, from
+three random starts and all ones; their poll counts were not read.
 
 The IDCODE's manufacturer field (bits 11:1) is zero, to be set at chip
 integration.
@@ -588,25 +595,29 @@ Derates).
 Open items
 ----------
 
-- The top's rtl and levels checks passed in runs of their own after its
-  whole run. A whole run of the top has not been made.
+- Release 1.0 is signed off: both levels end their whole and release
+  sign-off runs in SIGNOFF PASS, and nothing is pending. The items below
+  are what those runs leave out or estimate.
 - DRC ran, as sign-off samples it, on 55 of the slice's 273 windows and 310 of
   the top's 1,548.
-- The slice's hold slack is +3.1 ps at FF on an input port (``route-8``),
+- The top's RTL-to-netlist check rests 20 of its 47,156 compare points (the
+  decoders' table builders' ``left_q``) on 20,000 random cycles, not a proof.
+- The slice's hold slack is +3.1 ps at FF on an input port (release 1.0),
   against its own budget of zero hold outside it. Flat timing with the top's
   drivers reads +7.7 ps.
 - The macros have typical timing views only and carry a 10% derate, so every
   timing figure that depends on them is an estimate, as is their power.
-- The design's own bench now catches, with its new run ``fill_queues``, the
-  two mutants that only the slice's port testbench caught before. Its mutant
-  score is to be confirmed by the sign-off run of this layout.
+- The design's own bench catches 26 of 30 and 18 of 20 of the slice's
+  mutants and 27 of 30 and 19 of 20 of the top's (release 1.0). A mutant's
+  equivalence proof has a time budget, so the slice's control score read
+  17 of 20 in the closure run.
 - The decoder unit bench lists two cases whose per-chunk overhead exceeds
   the bench's 100 cycles, and the slice unit bench one case whose copies end
   late when every tile is busy (:doc:`test`, Unit benches).
 - No capture mode is defined or timed. Only shift and memory BIST are
   available for manufacturing test.
 - Chip signals routed over the block on M8 or M9 have not been analysed.
-- The clock delay from the ``core_clk`` pin to the port registers of
-  ``route-top-8`` is not recorded in the run records. Read it from the
+- The clock delay from the ``core_clk`` pin to the port registers is given
+  above for ``route-top-10`` as averages; per register, read it from the
   timing views.
 - The IDCODE's manufacturer field is zero.

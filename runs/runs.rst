@@ -267,6 +267,8 @@ up to the slice of ``route-8`` and the top of ``route-top-8``, are in
 ``full_signoff.rst``. The closure runs, ``route-9`` (the
 same layout as ``route-8``), ``route-top-9`` and ``route-top-10``, with the
 whole sign-off runs of the current layouts, are in ``closure.rst``.
+Release 1.0, the same layouts built again by ``make signoff`` from a clean
+checkout and signed off, is in ``release.rst``.
 
 .. list-table:: Run times of the current layouts
    :header-rows: 1
@@ -372,3 +374,11 @@ Records
      - the full sign-off of both levels; the top's hold margin, the north
        M6 stripe, the GDS merge's LEF paths, the crossing entries and the
        last RTL changes
+   * - ``closure.rst``
+     - ``route-9``, ``route-top-9``, ``route-top-10``
+     - the closure of both levels, and their whole and release sign-off runs
+       in the working build folder
+   * - ``release.rst``
+     - ``make signoff`` from a clean checkout of 82f77f0
+     - release 1.0: both levels built from the RTL and signed off, the
+       release runs and the own checks

@@ -1,0 +1,241 @@
+Release 1.0
+===========
+
+Release 1.0 was made from a fresh clone of commit 82f77f0, with an empty
+``build/`` folder, on the 15-core, 47 GB machine of the project. Every file
+that went into the layouts and the sign-off runs is that commit's. The
+commit that records the run and carries the tag ``v1.0`` differs from
+82f77f0 only in documents and run records: this record, the run index, the
+README, the integration notes and the bench page.
+
+Commands
+--------
+
+The runs were started in this order (times in UTC on 2026-12-21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Start
+     - End
+     - Result
+   * - ``make signoff THREADS=8``
+     - 02:20:47
+     - 04:18:49
+     - exit 0: both whole runs in SIGNOFF PASS, every own check passed
+   * - ``make release-slice THREADS=3``, once the slice's whole run had
+       ended
+     - 02:59:48
+     - 04:11:02
+     - SIGNOFF PASS, 28 checks passed, record 17 of 17 included
+   * - ``make release-top THREADS=4``, beside the slice's release run and
+       the top's whole run
+     - 02:59:48
+     - 03:05:49
+     - killed by the kernel for want of memory after 6 minutes, with 7
+       checks passed. The kernel's log names the run's own process at
+       10.3 GB, beside the top's whole run (about 10 GB), the slice's release
+       run (about 6 GB) and their tools. No verdict
+   * - ``make release-top THREADS=8``, once the top's whole run had ended
+     - 04:01:07
+     - 05:04:07
+     - SIGNOFF PASS, 30 checks passed, levels, goals and record 18 of 18
+       included
+   * - ``make handoff``, then ``make handoff-timing``, on the built layouts
+     - 02:31
+     - 02:33
+     - 18 files in the manifest; the port-path table equals that of
+       the hand-off page to 0.1 ps
+
+Two top-level sign-off runs cannot share this machine: each holds about
+10 GB in its own process. The top's release run therefore follows the top's
+whole run, as ``make release`` orders them.
+
+Layouts
+-------
+
+``make signoff`` built both levels from the RTL: the slice's GDS was
+written at 02:23, the top's at 02:28. The slice's whole run then ran from
+02:28 to 02:59 and the top's from 02:59 to 04:01. Each placement and
+routing stage ran on four threads, and the finish reports of both levels
+show no negative slack (``core_clk`` in the table; total negative slack
+0 for setup and hold). The router's own check leaves the two
+M4 spacing markers of the slice between back-to-back banks that the
+floorplan page describes, and none at the top; sign-off's routing check
+counts no router violation at either level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells (synthesis)
+     - Setup SS, hold FF at the end of the finish stage (ps)
+     - ``final.def`` (sha256, first 16)
+     - ``final.gds`` (sha256, first 16)
+   * - slice
+     - 43,634
+     - +39.6, +2.4, as ``route-9``
+     - ``466ed505b73a6cb5``
+     - ``53c3cc2e658c2d19``
+   * - top
+     - 52,857
+     - +39.1, +13.1, as ``route-top-10``
+     - ``6846964cb4fb2050``
+     - ``c79773ca11ee24f5``
+
+The working build folder that held ``route-9`` and ``route-top-10`` was
+not kept on this machine, so the layouts were not compared byte by byte
+with those runs. Every figure that sign-off records (``runs/signoff.csv``)
+came out equal, and so did the hand-off's port-path table.
+
+Sign-off
+--------
+
+Both whole runs had the locked limits in reach, and their lock checks
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - slice, whole (``signoff run -j 8 signoff/dce_slice.toml --out
+       build/signoff/dce_slice``)
+     - SIGNOFF PASS, 28 checks passed, record 17 of 17
+     - 31 minutes
+   * - top, whole (``signoff run -j 8 signoff/dce_top.toml --out
+       build/signoff/dce_top``), after the slice's
+     - SIGNOFF PASS, 30 checks passed, levels, goals and record 18 of 18
+       included
+     - 61 minutes
+   * - slice, release (``--release``, ``-j 3``)
+     - SIGNOFF PASS, 28 checks passed, record 17 of 17 included
+     - 71 minutes
+   * - top, release (``--release``, ``-j 8``)
+     - SIGNOFF PASS, 30 checks passed, levels, goals and record 18 of 18
+       included
+     - 63 minutes
+
+The slice's whole run reads::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 406 s
+  PASS  rtl          6 of 6 items passed, 553 s
+  PASS  drc          3 of 3 items passed, 1393 s
+        note: the deck ran on 55 of the die's 273 windows; --seed draws others
+  PASS  power        3 of 3 items passed, 1428 s
+  PASS  ir           2 of 2 items passed, 1599 s
+  PASS  gatesim      24 of 24 items passed, 1758 s
+  PASS  mutants      2 of 2 items passed, 1863 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS dce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The top's whole run reads::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        42 of 42 items passed, 982 s
+  PASS  rtl          7 of 7 items passed, 1044 s
+        note: not a full proof: 20 of 47156 compare points rest on 20000
+              random cycles (g_decoder[0].u_decoder.u_build.left_q[0], ...)
+  PASS  power        5 of 5 items passed, 1186 s
+  PASS  gatesim      24 of 24 items passed, 1776 s
+  PASS  ir           2 of 2 items passed, 1806 s
+  PASS  mutants      2 of 2 items passed, 2956 s
+  PASS  drc          3 of 3 items passed, 3679 s
+        note: the deck ran on 310 of the die's 1548 windows; --seed draws others
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Figures
+-------
+
+Every figure of ``runs/signoff.csv`` (15 of the slice, 16 of the top) came
+out equal to the closure runs. Of the others in the reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Setup at SS, hold at FF (ps)
+     - +45.7, +3.1
+     - +74.9, +15.5
+   * - Power over the peak window (mW, estimate)
+     - 53.91
+     - 261.64, each slice with its run's 53.91
+   * - Static IR drop at peak power, VDD
+     - 0.390% (2.73 mV)
+     - 1.48% (10.33 mV)
+   * - Logic cells (sign-off's count)
+     - 43,624
+     - 52,847
+   * - Die
+     - 206.5 x 129.3 um, 53.6% used
+     - 151,674 um2
+   * - Coverage, lines and branches
+     - 99.3%, 98.9%
+     - 99.0%, 98.9%
+   * - Mutants by the design's own bench, all and control
+     - 26 of 30, 18 of 20
+     - 27 of 30, 19 of 20
+
+The slice's control score differs from the closure run's 17 of 20. The
+mutant ``copy_unit.sv:592`` (the ``bind_valid`` case match stuck at 1 for
+``match_count``) was drawn in both runs; the closure run reported it as a
+survivor, this run proved it equivalent to the design. The closure run's
+log was not kept, so why its proof did not end there was not read; the
+proof runs under a time budget, which makes its outcome depend on the
+machine's load. The survivors'
+table of the bench page keeps the row, and the score that a run reports can
+be 17 or 18 of 20, both above the bar of 14.
+
+Both release runs gave the same figures as the whole runs (89 of the
+slice, 104 of the top), mutant scores included, except the RTL simulation's
+wall time, and their record checks found every recorded figure unchanged.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own scripts on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make flat-timing``
+     - pass: setup +44.8 ps at SS, hold +7.7 ps at FF, both modes; every
+       slice instance at least +176.3 ps setup and +31.8 ps hold
+   * - ``make check-targets``
+     - pass: SLVT 0.4% and 0.1%, slice 53.6% of 206.1 x 128.8 um at 1.60:1,
+       channels 9.912 um, IR at 1.25 times peak power 2.33% at every slice
+       instance and 1.84% at the top, on both rails
+   * - ``make scan-sim``
+     - pass: 16 of 16 slice chains (624 or 625 flip-flops); 89 of 89 top
+       chains, longest 625, then after the cold reset a chunk of 20 beats
+       written and its status record as expected (616 s)
+   * - ``make xprop-sim``
+     - pass: 12 of 12 runs of the top RTL from an all-unknown start, no
+       control output unknown once the cold reset had acted
+   * - ``make peak-check``
+     - pass: window 1,045 to 1,545 ns, 426 cycles; bank accesses 55.7% of the
+       arbiter's slots, copy steps granted in 72.4% of unit cycles
+
+Not run or not judged
+---------------------
+
+- DRC ran on sampled windows only: 55 of the slice's 273 and 310 of the
+  top's 1,548.
+- The top's rtl check rests 20 of its 47,156 compare points (the decoders'
+  table builders' ``left_q``) on 20,000 random cycles rather than a proof.
+- Power and IR use the specification's SRAM power figures, and the macros
+  have typical-only timing views: those figures are estimates.
+- The mutants' equivalence proofs run under a time budget; see Figures.
+- The slice's two M4 spacing markers between back-to-back banks, left by
+  the router's own check, are not counted by sign-off's routing check;
+  whether a sampled DRC window covered them was not read.

@@ -15,38 +15,39 @@ drawn as their abstracts, made by `make pictures readme-picture`.
 
 ## State
 
-Both levels end a whole sign-off run in **SIGNOFF PASS**, on the files of
-commit `1ab2735` (the slice's layout `route-9`, the top's `route-top-10`),
-the slice's run first so that the top's levels and power checks find it.
-Both levels' release runs (`--release`) also end in SIGNOFF PASS. The
-project's own checks pass on the same layouts: flat timing, the target
-checks with the IR limit at every slice instance, the scan shift, the
-four-state runs and the peak window's check. `signoff/pending` is empty.
-These runs were made in the working build folder, not by `make signoff`
-from a clean checkout, so release 1.0 is not made yet (Open items). RTL
-freeze is declared, with the changes made after it listed in the
-specification. The figures below come from the runs named in the table;
-[runs/closure.rst](runs/closure.rst) gives the sign-off runs.
+Release 1.0 (tag `v1.0`) is signed off. `make signoff`, run on a clean
+checkout of commit `82f77f0` with an empty build folder, built both levels
+from the RTL to GDS (the slice's layout is that of `route-9`, the top's that
+of `route-top-10`), and both levels' whole sign-off runs end in
+**SIGNOFF PASS**, with the locked limits in reach; both release runs
+(`--release`, `make release`) end in SIGNOFF PASS too. The project's own
+checks pass on the same layouts: flat timing, the target checks with the IR
+limit at every slice instance, the scan shift, the four-state runs and the
+peak window's check. `signoff/pending` is empty. The figures below come from
+that run, recorded in [runs/release.rst](runs/release.rst); the closure of
+both levels is in [runs/closure.rst](runs/closure.rst). RTL freeze is
+declared, with the changes made after it listed in the specification. What
+sign-off leaves out or estimates is under Open items.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | 1,176 ps with 5% OCV | sign-off: slice setup +45.7 ps, hold +3.1 ps; top setup +74.9 ps, hold +15.5 ps | sign-off of `route-9`, `route-top-10` |
-| Flat timing, top with four slices | no negative slack | setup +44.8 ps at SS, hold +7.7 ps at FF, both modes | `make flat-timing` on `route-9`, `route-top-10` |
-| Sustained throughput | at least 10 bytes per cycle | 10.56 bytes per cycle (`output_bytes_per_kcycle` 10,558) | bench `test=sustained` |
-| Peak window | every copy unit copies a long match and every decoder emits literals | 426 cycles (1,045 to 1,545 ns), 12 of 12 copy units and 4 of 4 decoders in every cycle, banks at 55.7% of the arbiter's maximum | `make peak-check` |
-| Static IR drop at 1.25 x peak power | 3% per rail, slice and top added | at most 2.33% at every slice instance (slice 2.73 mV and top 10.33 mV at peak), top alone 1.84% | sign-off of both levels, `make check-targets` |
-| Power over the peak window (estimate: SRAM figures of the specification) | sized at RTL freeze from the chip current model | slice 53.91 mW, engine 261.6 mW (each slice at 53.91 mW); the model gave 49.93 and 238.70 mW | sign-off power, run `power-2` of the current model |
-| Slice utilization and aspect | about 52% at 1.6:1 | 53.6% of a 206.1 x 128.8 um core, 1.60:1 | `make check-targets` |
-| Channels between slices | at most 10 um | 9.912 um | `make check-targets` |
-| Top die area | at most 155,600 um2 | 151,674 um2 (425.25 x 356.67 um) | sign-off goals |
-| SLVT share | at most 28% per level | slice 0.4%, top 0.1% of the final cells | `make check-targets` |
-| Scan chains | at most 700 flip-flops | 64 slice chains of 624 or 625, 24 top core chains of 611 or 612, the fabric chain of 140 | `make scan-sim` |
-| Cells | slice about 44,000 planned (ceiling 48,000, size check 72,000), top about 53,000 (ceiling 106,000, size check 159,000) | slice 43,634, top 52,857 logic cells; about 227,400 in all | synthesis (`cells.rpt`), `make unit-cells` |
-| Mutants caught by the design's own bench | 26 of 30, 14 of 20 in control | slice 26 and 17, top 27 and 19 | sign-off mutants |
-| Coverage | 90% of lines and branches | slice 99.3% and 98.9%, top 99.0% and 98.9% | sign-off coverage |
-| Scan shift on the final netlist | every chain | all 16 slice chains; all 89 top chains, then a chunk after the cold reset | `make scan-sim` on `route-9`, `route-top-10` |
-| No unknown control output after reset | none | none in the twelve bench runs from an all-unknown start | `make xprop-sim` |
-| BIST through the TAP on the final netlist | pass | passes on the slice's and the top's final netlists, from three random starts and all ones | sign-off gate-level simulation |
+| Core clock at SS, routed and extracted | 1,176 ps with 5% OCV | sign-off: slice setup +45.7 ps, hold +3.1 ps; top setup +74.9 ps, hold +15.5 ps | release 1.0: sign-off of both levels |
+| Flat timing, top with four slices | no negative slack | setup +44.8 ps at SS, hold +7.7 ps at FF, both modes | release 1.0: `make flat-timing` |
+| Sustained throughput | at least 10 bytes per cycle | 10.56 bytes per cycle (`output_bytes_per_kcycle` 10,558) | release 1.0: sign-off bench, `test=sustained` |
+| Peak window | every copy unit copies a long match and every decoder emits literals | 426 cycles (1,045 to 1,545 ns), 12 of 12 copy units and 4 of 4 decoders in every cycle, banks at 55.7% of the arbiter's maximum | release 1.0: `make peak-check` |
+| Static IR drop at 1.25 x peak power | 3% per rail, slice and top added | at most 2.33% at every slice instance (slice 2.73 mV and top 10.33 mV at peak), top alone 1.84% | release 1.0: sign-off of both levels, `make check-targets` |
+| Power over the peak window (estimate: SRAM figures of the specification) | sized at RTL freeze from the chip current model | slice 53.91 mW, engine 261.6 mW (each slice at 53.91 mW); the model gave 49.93 and 238.70 mW | release 1.0: sign-off power; run `power-2` of the current model |
+| Slice utilization and aspect | about 52% at 1.6:1 | 53.6% of a 206.1 x 128.8 um core, 1.60:1 | release 1.0: `make check-targets` |
+| Channels between slices | at most 10 um | 9.912 um | release 1.0: `make check-targets` |
+| Top die area | at most 155,600 um2 | 151,674 um2 (425.25 x 356.67 um) | release 1.0: sign-off goals |
+| SLVT share | at most 28% per level | slice 0.4%, top 0.1% of the final cells | release 1.0: `make check-targets` |
+| Scan chains | at most 700 flip-flops | 64 slice chains of 624 or 625, 24 top core chains of 611 or 612, the fabric chain of 140 | release 1.0: `make scan-sim` |
+| Cells | slice about 44,000 planned (ceiling 48,000, size check 72,000), top about 53,000 (ceiling 106,000, size check 159,000) | slice 43,634, top 52,857 logic cells; about 227,400 in all | release 1.0: synthesis (`cells.rpt`) |
+| Mutants caught by the design's own bench | 26 of 30, 14 of 20 in control | slice 26 and 18 (17 in the closure run), top 27 and 19 | release 1.0: sign-off mutants |
+| Coverage | 90% of lines and branches | slice 99.3% and 98.9%, top 99.0% and 98.9% | release 1.0: sign-off coverage |
+| Scan shift on the final netlist | every chain | all 16 slice chains; all 89 top chains, then a chunk after the cold reset | release 1.0: `make scan-sim` |
+| No unknown control output after reset | none | none in the twelve bench runs from an all-unknown start | release 1.0: `make xprop-sim` |
+| BIST through the TAP on the final netlist | pass | passes on the slice's and the top's final netlists, from three random starts and all ones | release 1.0: sign-off gate-level simulation |
 
 ## Use
 
@@ -70,6 +71,7 @@ step.
 | `make handoff` | GDS, netlist, SPEF, SDC of both modes, LEF and SS, TT and FF Liberty of both levels, with a manifest, in `build/handoff` ([doc/handoff.rst](doc/handoff.rst)) |
 | `make handoff-timing` | Port paths of the top's timing views against the routed top at SS and FF |
 | `make signoff` | Every level from the RTL to GDS, the whole sign-off of each, then the own scripts |
+| `make release` | The release runs of both levels (`signoff run --release`), the slice's then the top's, after `make signoff` |
 | `make scan-sim xprop-sim flat-timing check-targets` | The project's own scan, four-state, flat-timing and target checks ([doc/test.rst](doc/test.rst)) |
 | `make signoff-bench` | Sign-off's bench check on both levels |
 | `make peak-check` | The peak run with probes in the design: every copy unit and decoder busy in every cycle of the window |
@@ -92,21 +94,32 @@ step.
 
 ## Open items
 
-- Release 1.0 is not made: `make signoff` has not been run from a clean
-  checkout with an empty build folder, so no `v1.0` tag is set. The sign-off
-  runs above were made in the working build folder, from layouts built from
-  the committed files.
+Nothing is open in `signoff/pending`. These are what the sign-off runs and
+the own checks leave out, estimate or list:
+
+- DRC ran, as sign-off samples it, on 55 of the slice's 273 windows and 310
+  of the top's 1,548; the other windows were not run.
+- The router's own check of the slice leaves two M4 spacing markers
+  between back-to-back banks 0.02 um apart
+  ([doc/floorplan.rst](doc/floorplan.rst)); sign-off's routing check counts
+  no router violation, and whether a sampled DRC window covered them was not
+  read.
+- The top's RTL-to-netlist check is not a full proof: 20 of its 47,156
+  compare points (`left_q` of the decoders' table builders) rest on 20,000
+  random cycles.
+- The SRAM power figures are the specification's estimates, and the macros
+  have typical-only timing views, so the power, IR and macro timing figures
+  are estimates ([doc/power_grid.rst](doc/power_grid.rst)).
+- The slice's hold slack is +3.1 ps at FF on an input port, against its own
+  zero-hold budget; flat timing with the top's drivers reads +7.7 ps.
 - The decoder unit bench lists two cases whose per-chunk overhead exceeds
   the bench's 100 cycles, and the slice unit bench one case whose copies end
   late when every tile is busy. Their causes are traced to the specified
   behaviour ([doc/test.rst](doc/test.rst)).
-- The slice's hold slack is +3.1 ps at FF on an input port, against its own
-  zero-hold budget; flat timing with the top's drivers reads +7.7 ps.
-- DRC ran, as sign-off samples it, on 55 of the slice's 273 windows and 310
-  of the top's 1,548; the other windows were not run.
-- The SRAM power figures are the specification's estimates, and the macros
-  have typical-only timing views, so the power, IR and macro timing figures
-  are estimates ([doc/power_grid.rst](doc/power_grid.rst)).
+- The mutants' equivalence proofs run under a time budget, so a score can
+  move between runs of the same files: the slice's control score was 17 of
+  20 in the closure run and 18 of 20 in release 1.0, when one mutant was
+  proved equivalent ([runs/release.rst](runs/release.rst)).
 - The `fill_queues` run catches a fill packer mutant through one stream end
   that a change of decoder or slice timing can move; the mutant is then to
   be applied again by hand ([tb/README.rst](tb/README.rst)).
