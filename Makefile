@@ -154,3 +154,8 @@ unit-cells:
 	  --unit '^u_staging|^g_staging=Staging' --unit '^u_stream=Stream input' --unit '^u_regs=AHB registers' \
 	  --unit '^u_tap=TAP' --unit '^u_mbist=BIST' --unit '^u_reset=Reset controller' \
 	  --unit '^u_lanes=Lane routing' --unit '.=Slice port drivers and glue'
+
+# sha256 of both final GDS files, also with their dates zeroed
+.PHONY: gds-hash
+gds-hash:
+	$(PYTHON) scripts/gds_hash.py $(BUILD)/dce_slice/final.gds $(BUILD)/dce_top/final.gds

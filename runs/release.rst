@@ -84,6 +84,29 @@ counts no router violation at either level.
      - ``6846964cb4fb2050``
      - ``c79773ca11ee24f5``
 
+The GDS stream of release 1.0 carries the date on which it was written, so
+a rebuild gives the same ``final.def`` but another ``final.gds`` sha256.
+``scripts/gds_hash.py`` hashes a GDS file with the dates of its library
+and structure records set to zero. A rebuild of both levels from commit
+6a1bbe4 in the working build folder (2026-12-21, 07:38 to 07:45 UTC, ``make synth-slice finish-slice
+synth-top finish-top THREADS=4``) gave both DEF
+files with the hashes of the table, GDS files with the sha256
+``52ab62a5e6d5e4e8`` (slice) and ``74af8f72cbd8e491`` (top), and, without
+dates, the hashes of the release's own files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``final.gds`` without dates (release and rebuild)
+   * - slice
+     - ``a040ee7b5c921487``
+   * - top
+     - ``4e1cc48da26b781a``
+
+From release 1.1 on, the GDS is streamed with fixed dates, so the plain
+sha256 of a rebuild matches too.
+
 The working build folder that held ``route-9`` and ``route-top-10`` was
 not kept on this machine, so the layouts were not compared byte by byte
 with those runs. Every figure that sign-off records (``runs/signoff.csv``)
