@@ -31,6 +31,7 @@
     "top": "dce_tb",
     "files": [
       "rtl/common/reset_sync.sv",
+      "rtl/common/revision_ties.sv",
       "rtl/common/sram_rf_64x64.sv",
       "rtl/common/sram_sp_256x256.sv",
       "rtl/common/sync_bit.sv",

@@ -4,6 +4,7 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/reset_bypass.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/revision_ties.sv",
     "rtl/common/sram_rf_128x64.sv",
     "rtl/common/sram_rf_64x64.sv",
     "rtl/common/sram_sp_256x256.sv",

@@ -260,8 +260,8 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x44434501
-     - Block identifier
+     - 0x44434502
+     - 31:8 block identifier (0x444345), 7:0 revision
    * - 0x04
      - ``CTRL``
      - RW

@@ -491,6 +491,15 @@ integration.
 Configuration and counters
 --------------------------
 
+The ``ID`` register holds the block identifier 0x444345 in bits 31:8 and the
+revision in bits 7:0. Release 1.1 reads revision 0x02 (``ID`` 0x44434502).
+Each revision bit comes from a pair of kit tie cells, a tie-high and a
+tie-low placed side by side, and is wired to one of them. You can change the
+revision in a metal fix by moving a bit's connection to the other cell of its
+pair, with no change to the base layers. Synthesis must keep both cells of
+every pair and must not fold the revision into the read-data logic, or the bit
+can no longer be changed in metal.
+
 The core keeps three counters: chunks completed, chunks completed with an
 error, and bytes written. A snapshot command copies them into registers that
 the AHB side reads. A clear command zeroes them. When a clear and a completion
@@ -655,3 +664,16 @@ Changes after the freeze:
        short chunks while the reclaim queue's head waited on a long chunk
        wrapped the count, so the queue never popped again and the engine
        stopped taking packets
+   * - The low byte of ``ID`` is the revision, taken from a tie-high or
+       tie-low cell of a pair kept for each bit (``revision_ties``), and
+       reads 0x02
+     - Release 1.1: a revision that a metal change alone can set, so that a
+       late fix can be told apart by software
+   * - The table builder's count of used symbols is a tree of adders written
+       as gates (``ripple_add``), with the same function
+     - Sign-off's rtl check left the next state of ``left_q`` undecided in
+       every decoder (20 of 47,156 compare points), and these rested on random
+       runs. Written with ``+``, the tree was merged into one sum of 32 bits,
+       which synthesis and the check's reader each built as a compressor tree
+       of its own. The two trees share no signal, and the check's SAT step
+       could not prove them equal within its conflict limit

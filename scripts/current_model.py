@@ -91,7 +91,8 @@ def build_bench(work):
                           if name.endswith(".sv"))
     sources += sorted(os.path.join("models", name) for name in os.listdir(os.path.join(ROOT, "models"))
                       if name.endswith(".v"))
-    for cells in ["asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v"]:
+    for cells in ["asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_AO_RVT_TT_201020.v",
+                  "asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]:
         sources.append(os.path.join(PLATFORM, "verilog", "stdcell", cells))
     newest = max(os.path.getmtime(os.path.join(ROOT, name)) for name in sources + [wrapper])
     if os.path.exists(binary) and os.path.getmtime(binary) > newest:

@@ -26,6 +26,7 @@ files="$build/files.f"
   echo "$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   echo "$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
   echo "$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+  echo "$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
   echo tb/dce_tb.sv
   echo tests/xprop/xprop_tb.sv
 } > "$files" || { echo "xprop-sim: FAIL: cannot list the sources of $rtl"; exit 1; }

@@ -36,7 +36,7 @@ module dce_tb;
   localparam logic [3:0] IR_MBIST_FAULT  = 4'b1010;
   localparam logic [3:0] IR_BYPASS       = 4'b1111;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4443_4501;
+  localparam logic [31:0] ID_VALUE     = 32'h4443_4502;
   localparam logic [31:0] IDCODE_VALUE = 32'h1DCE_0001;
 
   localparam int STREAM_DEPTH = 1 << 16;

@@ -7,7 +7,8 @@ TB_RTL     := $(wildcard rtl/common/*.sv) $(wildcard rtl/decoder/*.sv) $(wildcar
               $(wildcard rtl/top/*.sv) $(wildcard models/*.v) \
               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
-              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 TB_SOURCES := tb/dce_tb.sv
 TB_BINARY  := $(TB_BUILD)/obj/dce_tb
 TB_RUNS    := sustained peak limits errors matches600 backpressure core_reset fabric_reset bist regs fill_queues reclaim

@@ -170,20 +170,32 @@ module huff_table_build (
   assign empty = used == '0;
 
   // count the used symbols of a new beat in a tree
+  // The adders are written as gates. Written with +, the tree is merged into
+  // one sum of 32 bits, which synthesis and the rtl check's reader build as
+  // two different compressor trees that the check's proof cannot match.
+  function automatic logic [5:0] ripple_add(logic [5:0] a, logic [5:0] b);
+    logic carry;
+    carry = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      ripple_add[i] = a[i] ^ b[i] ^ carry;
+      carry = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+    end
+  endfunction
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      pair_count[i] = 3'(used[2*i]) + 3'(used[2*i+1]);
+      pair_count[i] = 3'(ripple_add(6'(used[2*i]), 6'(used[2*i+1])));
     end
     for (int i = 0; i < 8; i++) begin
-      quad_count[i] = 4'(pair_count[2*i]) + 4'(pair_count[2*i+1]);
+      quad_count[i] = 4'(ripple_add(6'(pair_count[2*i]), 6'(pair_count[2*i+1])));
     end
     for (int i = 0; i < 4; i++) begin
-      octet_count[i] = 5'(quad_count[2*i]) + 5'(quad_count[2*i+1]);
+      octet_count[i] = 5'(ripple_add(6'(quad_count[2*i]), 6'(quad_count[2*i+1])));
     end
     for (int i = 0; i < 2; i++) begin
-      half_count[i] = 6'(octet_count[2*i]) + 6'(octet_count[2*i+1]);
+      half_count[i] = ripple_add(6'(octet_count[2*i]), 6'(octet_count[2*i+1]));
     end
-    used_count = half_count[0] + half_count[1];
+    used_count = ripple_add(half_count[0], half_count[1]);
   end
 
   // count or place the picked symbol, unless the write before it still waits

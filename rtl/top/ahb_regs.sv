@@ -31,7 +31,16 @@ module ahb_regs (
   output logic        cmd_clear
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4443_4501;
+  localparam logic [23:0] BLOCK_ID = 24'h44_4345;
+  localparam logic [7:0]  REVISION = 8'h02;
+
+  // revision from tie cells
+  // The instance is kept so that both cells of each bit survive synthesis and
+  // a metal change alone can set another revision.
+  logic [7:0] revision;
+
+  (* dont_touch = "true" *)
+  revision_ties #(.VALUE(REVISION)) u_revision (.revision(revision));
 
   // address phase
   logic       data_write;
@@ -252,7 +261,7 @@ module ahb_regs (
 
   always_comb begin
     case (data_addr[7:2])
-      6'h00: ahb_hrdata = BLOCK_ID;
+      6'h00: ahb_hrdata = {BLOCK_ID, revision};
       6'h01: ahb_hrdata = {21'd0, ctrl_awprot, ctrl_awcache, 3'd0, ctrl_enable};
       6'h03: ahb_hrdata = status_word;
       6'h04: ahb_hrdata = chunks_copy;

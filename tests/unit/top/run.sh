@@ -10,15 +10,16 @@ mkdir -p "$build"
 # bench name and the sources it needs
 declare -A sources=(
   [tb_core_reset]="top/core_reset_ctrl.sv"
-  [tb_ahb_regs]="top/ahb_regs.sv"
+  [tb_ahb_regs]="common/revision_ties.sv top/ahb_regs.sv"
   [tb_stream_in]="top/stream_in.sv"
   [tb_write_engine]="top/core_reset_ctrl.sv top/write_engine.sv"
   [tb_jtag_tap]="top/jtag_tap.sv"
 )
 
-# kit cells of the reset bypass
+# kit cells of the reset bypass and the revision ties
 cell_dir="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
-cell_models=("$cell_dir/asap7sc7p5t_AO_RVT_TT_201020.v" "$cell_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v")
+cell_models=("$cell_dir/asap7sc7p5t_AO_RVT_TT_201020.v" "$cell_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+             "$cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
 
 passed=0
 failed=0

@@ -160,7 +160,7 @@ module tb_ahb_regs;
     hsel <= 1'b0;
     htrans <= 2'b00;
     #1;
-    check(hrdata == 32'h4443_4501, $sformatf("ID in the first cycle after reset, read %h", hrdata));
+    check(hrdata == 32'h4443_4502, $sformatf("ID in the first cycle after reset, read %h", hrdata));
     @(posedge fabric_clk);
 
     $display("tb_ahb_regs: CTRL waits for the core to leave reset");
