@@ -48,6 +48,7 @@ $(TOP_SYNTH)/synth.v: $(TOP_RTL) constraints/dce_top.func.sdc constraints/dce_to
 	set -o pipefail; gatesyn tools/synth.tcl dce_top $(@D) constraints/dce_top.func.sdc $(@D)/files.f \
 		"$(TOP_MACROS) $(TOP_SLICE_VIEW)" "dce_slice" "$(TOP_SLVT)" 2>&1 | tee $(@D)/synth.log || { rm -f $@; exit 1; }
 	@cat $(@D)/cells.rpt
+	python3 scripts/check_revision.py $@ || { rm -f $@; exit 1; }
 
 equiv: equiv-slice equiv-top
 
