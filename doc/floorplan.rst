@@ -63,6 +63,16 @@ contents, not their dates.
    * - ``check-floorplan``
      - both of the above
      -
+   * - ``check-spares-slice``, ``check-spares-top``, ``check-spares``
+     - the level's final DEF and its floorplan DEF, as they stand
+     - a list of checks of the spare groups, exit 1 on any miss
+   * - ``check-spares-selftest``
+     - the spare cases in ``tests/cases``
+     - exit 1 unless the good case passes and each other case fails its
+       check
+   * - ``spare-pictures``
+     - the final DEFs of both levels
+     - ``doc/images/spares_slice.png`` and ``spares_top.png``
 
 Every stage runs on four threads. Logs and run times are written to
 ``build/LEVEL/logs``. The timing views of the slice are written one corner a
@@ -71,6 +81,10 @@ typical view is for power. They are written with ``TIMING_VIEWS`` set, so the
 constraints leave out the inputs' driving cell, which the model would
 otherwise count into every arc. Synthesize the top against the SS view with
 ``make synth-top TOP_SLICE_VIEW=build/dce_slice/abstract/dce_slice_ss.lib``.
+
+The GDS of each level is written with zeros in its date fields, so two merges
+of the same DEF give the same bytes and a rebuilt release can be compared with
+its sum.
 
 Slice
 -----
@@ -137,8 +151,8 @@ eight banks in two rows of four, flush with the north and south edges of the
 core, with the crossbar stripe (44.7 um) between the rows. A fakeram has all
 its pins on its west edge on M4, so the banks are paired: the west bank of
 each pair is placed MY and the east one R0, and both pins face one channel
-of 18.0 um between them. The two banks in the middle of a row stand back to
-back, 0.02 um apart. The offset queues form the same kind of pair at the
+of 18.0 um between them. The two banks in the middle of a row abut back to
+back. The offset queues form the same kind of pair at the
 north-east corner of the core, with a 9.73 um channel. Macros are placed in
 R0, MX, MY or R180 only.
 
@@ -159,15 +173,23 @@ R0, MX, MY or R180 only.
      - MY, R0
 
 The macros' y positions are on the M4 track step (48 nm), so their M4 pins
-sit on tracks, and their x positions on the site grid. Each macro has a
+sit on tracks, and their x positions on the site grid, but for the east bank
+of each back-to-back pair. That bank is placed exactly one bank width east
+of its neighbour, 0.02 um off the site grid. The fakeram's LEF obstructs M1
+to M4 over its whole outline and has no signal pin on its back edge, and its
+M4 supply pins stop 0.048 um inside that edge. Abutted, the two obstructions
+merge and the supply pins of the pair stand 0.096 um apart. A gap would have
+to be at least 0.072 um, the M4 spacing of wide metal, and would only waste
+a sliver. With the x snapped to the site grid, the banks stood 0.02 um apart,
+and the router's check marked M4 spacing over the whole gap (two markers in
+``route-9``). Each macro has a
 halo of 1 um, which also cuts the rows around it. The pin channels are
 covered by soft placement blockages. The placer keeps logic out of them, and
 repair can still put buffers there. In ``route-9``, 376 of the slice's 2,781
 hold buffers lie in these channels.
 
-The router's own check of ``route-9`` leaves two markers, both M4 spacing
-between the back-to-back banks (``g_bank[1]`` and ``g_bank[2]``,
-``g_bank[5]`` and ``g_bank[6]``), over the 0.02 um between their edges.
+The router's own check of the abutted banks leaves no marker between them
+(run ``spares-3``, route stage).
 
 Ports
 ~~~~~
@@ -569,6 +591,163 @@ wire costs more delay at SS than the wire. At the top the same rule buffered
 705 nets with small buffers, and one of them added about 80 ps to the worst
 path (run ``place-3``). There the buffering of long nets is left to the
 timing-driven placement, which sizes its buffers for the paths they are on.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a metal-only fix. A group holds
+the cells below, all of the R threshold voltage, 19 cells in two rows,
+3.888 um wide. The kit has no 2:1 mux, so the AO22 and one of the group's
+inverters serve as one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``inv1``, ``inv2``
+     - ``INVx1``, ``INVx2``
+     - 2, 1
+     - inverters
+   * - ``buf2``, ``buf4``
+     - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - buffers
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - gates
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``xor2``, ``ao22``
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``XOR2x1``, ``AO22x1``
+     - 1 each
+     - gates, the AO22 as a mux
+   * - ``dff``
+     - ``DFFHQNx1``
+     - 2
+     - registers
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+     - constants for the fix, outputs open
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+     - ties every input of the group's gates and the D of its flip-flops
+
+Instances are named ``spare_gNN_KINDk``, with ``k`` from 0 for each kind, and
+the input tie is ``spare_gNN_tie``, driving the net ``spare_gNN_lo``. Groups
+are numbered from 00, south to north in bands of one grid pitch, and west to
+east within a band. The ECO stage finds the cells by these names. Two digits
+allow 100 groups, and the floorplan stage stops beyond that. The top has 99
+(run ``spares-3``), so a larger band or a finer pitch needs a wider number
+there and in the ECO stage.
+
+Placement
+~~~~~~~~~
+
+The floorplan stage places the groups right after the taps, before any other
+cell is placed, and fixes them (``FIXED`` in the DEF). Nothing moves them
+later, and the final DEF has every spare cell at its floorplan place. A grid
+with a pitch of at most 25 um is laid over the core, and every grid cell
+that holds free rows gets one group, at the free place nearest to the
+cell's centre. A place is free where no macro or its halo, slice, tap or
+blockage lies, and at least 5 um from the soft blockage of an SRAM pin
+channel, because the channel's nets fan out at its mouth.
+
+Groups are then added where a free point is still more than 18 um from
+every group's centre. A register's centre lies within 1.2 um of such a
+point, so every register ends within 20 um of a group. The placer also puts
+registers into the pin channels, so the channels' points count as well. A
+group goes into a channel only where no place outside it comes within reach,
+and only into a channel of at least 12 um (the slice's bank channels, the
+top's staging channel). The narrower channels, the slice's offset queue
+channel of 7.7 um and the top's table channels of 6 um, take no group,
+because their pins take nearly every track. The offset queue channel is the
+slice's most crowded place. With a group at its mouth (run ``spares-1``) or
+two inside it (run ``spares-2``), one or two of the offset SRAMs' read data
+nets were left in the north M6 stripe after every routing pass, and
+``route-9`` too needed a second pass there. The floorplan log names the free points that are left beyond reach, and the
+spare check fails if a register lands there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Grid
+     - 9 x 6 cells of 22.90 x 21.46 um
+     - 17 x 15 cells of 24.89 x 23.63 um
+   * - Groups on the grid, added for the reach, of them in pin channels
+     - 43, 12, 8
+     - 89, 10, 6
+   * - Groups, spare cells
+     - 55, 1,045
+     - 99, 1,881
+   * - Spare cells over the other logic cells
+     - 2.08% of 50,157
+     - 2.85% of 66,035
+   * - Largest distance from a register to a group's centre
+     - 16.1 um (9,989 registers)
+     - 17.1 um (14,885 registers)
+   * - Free points beyond reach
+     - 19, in the offset queue channel
+     - none
+
+The figures are those of the floorplan log and of ``make check-spares`` on
+the final DEFs of run ``spares-3``. Logic cells are the standard cells less
+taps and fill. The pictures show the spare cells (red) over the rows (light
+grey), the registers (blue), the SRAMs (dark grey) and, at the top, the
+slices and the revision tie pairs (green). ``make spare-pictures`` draws
+them from the final DEFs.
+
+.. image:: images/spares_slice.png
+   :alt: Spare groups of the slice
+
+.. image:: images/spares_top.png
+   :alt: Spare groups of the top
+
+Clock, scan and keeping
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates, the ties and the tie nets are ``dont_touch``, so that no repair
+resizes, buffers or removes them. The flip-flops are left free, because the
+tree builder stops on a ``dont_touch`` sink. Their clock pins are connected
+to the net of the ``core_clk`` port when they are placed, so the slice's tree
+reaches them like every other register. At the top, the clock trunk takes
+every load of the port's net except the slices onto its hub, the spare
+flip-flops with them, and the tree grows from there. The spare check traces
+each spare flip-flop's clock back to ``core_clk``. The finish stage stops if
+a spare cell is no longer fixed or has lost its ``dont_touch``.
+
+The spare flip-flops stay off the scan chains. A fix that takes one into use
+can only rewire it with metal, so a chain through it would have to be cut
+and joined again, and the chain lengths and order that the test patterns
+assume would change. Off the chains, a fix leaves the chains and their
+patterns as they are. The register that the fix builds is then not scanned,
+which the fix's test notes must list. The scan swap skips them by name, the
+stitching takes only scan flip-flops, and the removal of unused tie cells
+keeps every ``dont_touch`` tie.
+
+Revision tie pairs
+~~~~~~~~~~~~~~~~~~
+
+The low byte of the ID register (``u_regs.u_revision``) takes each bit from
+one of a tie-high and tie-low pair, ``g_bit[N].u_high`` and
+``g_bit[N].u_low``. The floorplan stage marks the 16 cells and the nets that
+they drive ``dont_touch``, and fails if any of the eight pairs is missing.
+After the timing-driven global placement, the place stage puts the pairs as
+one block, four pairs a row in two rows with a site between pairs and the
+two cells of a pair abutting, at the free place in the band nearest to the
+centre of the AHB register block's cells, and fixes them. A bit then changes
+by moving its net from one cell of the pair to the other, 0.16 um away.
+
+The AHB register block lies mostly in the channel between the southern
+slices, near the south pins. In run ``spares-3`` the pairs therefore stand
+in the band's southern rows above that channel, from x = 214.974 um and
+y = 130.41 um, 87.5 um from the centre of the block's cells (place log).
 
 Checks
 ------

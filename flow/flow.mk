@@ -43,12 +43,15 @@ finish-top: $(TOP)/final.odb $(TOP)/final.gds
 # stage inputs
 COMMON_SCRIPTS := tools/pnr.mk flow/flow.mk $(FLOW_DIR)/scripts/libraries.tcl
 FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/scripts/read_design.tcl \
-	$(FLOW_DIR)/scripts/scan.tcl $(FLOW_DIR)/scripts/pdn.tcl
-PLACE_SCRIPTS := $(COMMON_SCRIPTS) $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan.tcl
+	$(FLOW_DIR)/scripts/scan.tcl $(FLOW_DIR)/scripts/pdn.tcl $(FLOW_DIR)/scripts/rows.tcl \
+	$(FLOW_DIR)/scripts/spares.tcl $(FLOW_DIR)/scripts/revision.tcl
+PLACE_SCRIPTS := $(COMMON_SCRIPTS) $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/scan.tcl \
+	$(FLOW_DIR)/scripts/rows.tcl $(FLOW_DIR)/scripts/revision.tcl
 LATER_SCRIPTS := tools/pnr.mk flow/flow.mk $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/stage.tcl
 CTS_SCRIPTS := $(LATER_SCRIPTS) $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/clock_report.tcl
 ROUTE_SCRIPTS := $(LATER_SCRIPTS) $(FLOW_DIR)/scripts/route.tcl
-FINISH_SCRIPTS := $(LATER_SCRIPTS) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/clock_report.tcl
+FINISH_SCRIPTS := $(LATER_SCRIPTS) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/clock_report.tcl \
+	$(FLOW_DIR)/scripts/spares.tcl
 
 # GDS: the kit's cells of every threshold voltage, and the macros, which have no layout
 KLAYOUT ?= klayout
@@ -250,6 +253,45 @@ $(TOP)/place.png: $(TOP)/place.def $(ABSTRACT)/dce_slice.lef $(FLOW_DIR)/scripts
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ \
 	  LEFS="$(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeregfile_64x64.lef) $(ABSTRACT)/dce_slice.lef" \
 	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl > $(TOP)/logs/picture.log
+
+# spare groups of the final layouts against their floorplans
+# The targets read the layouts as they stand and build nothing; a missing file fails them.
+.PHONY: check-spares check-spares-slice check-spares-top check-spares-selftest
+check-spares: check-spares-slice check-spares-top
+
+check-spares-slice:
+	$(PYTHON) scripts/check_spares.py --def $(SLICE)/final.def --floorplan-def $(SLICE)/floorplan.def \
+	  --clock core_clk
+
+check-spares-top:
+	$(PYTHON) scripts/check_spares.py --def $(TOP)/final.def --floorplan-def $(TOP)/floorplan.def \
+	  --clock core_clk
+
+# pictures of the spare groups in the final layouts, for the floorplan document
+.PHONY: spare-pictures
+spare-pictures:
+	$(PYTHON) $(FLOW_DIR)/scripts/spare_picture.py --def $(SLICE)/final.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(SLICE_MACRO_LEFS)) --out doc/images/spares_slice.png
+	$(PYTHON) $(FLOW_DIR)/scripts/spare_picture.py --def $(TOP)/final.def --scale 0.5 \
+	  $(addprefix --lef ,$(CELL_LEFS) $(TOP_MACRO_LEFS)) --out doc/images/spares_top.png
+
+# the spare check on its own cases: the good case passes, and each other case fails the
+# one check named beside it
+SPARE_CASES := missing_cell:group_contents moved:spares_in_place far:register_distance \
+	used:group_connections
+check-spares-selftest:
+	$(PYTHON) scripts/check_spares.py --def tests/cases/spares_good.def \
+	  --floorplan-def tests/cases/spares_floorplan.def --clock core_clk
+	@for entry in $(SPARE_CASES); do \
+	  case=$${entry%%:*}; expected="$${entry#*:}"; expected="$${expected//_/ }"; \
+	  echo "spare case $$case, expecting a miss of $$expected"; \
+	  if output=$$($(PYTHON) scripts/check_spares.py --def tests/cases/spares_$$case.def \
+	      --floorplan-def tests/cases/spares_floorplan.def --clock core_clk); then \
+	    echo "$$output"; echo "FAIL: case $$case passed"; exit 1; fi; \
+	  echo "$$output" | grep '^FAIL'; \
+	  echo "$$output" | grep -qx "FAILED: 1 checks: $$expected" \
+	    || { echo "FAIL: case $$case did not fail $$expected alone"; exit 1; }; \
+	done; echo "spare check self-test passed"
 
 # floorplan and scan targets held against the placed layouts
 check-floorplan: check-floorplan-slice check-floorplan-top

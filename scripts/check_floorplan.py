@@ -255,7 +255,7 @@ class Netlist:
         index = 0
         while index < len(found) and len(found) < 10000:
             for inst, pin in self.loads(found[index]):
-                if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", self.design["components"][inst]["master"]):
+                if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", self.design["components"][inst]["master"]):
                     output = self.net_of.get((inst, "Y"))
                     if output and output not in found:
                         found.append(output)

@@ -36,9 +36,17 @@ set bank_width 16.72
 set bank_height 42.0
 set middle_x [expr {$margin_x + $core_width / 2}]
 set bank_channel [expr {floor(($core_width / 2 - 4 * $bank_width) / 2 * 10) / 10}]
+# Columns 1 and 2 abut back to back, off the site grid. Their LEF obstructs M1 to M4 over the
+# whole outline and has no signal pin on that edge, so the obstructions merge into one. A site
+# snap left a 0.02 um gap there, below the 0.072 um spacing of wide M4.
 set bank_x [list [snap_up $margin_x 0.054]]
 foreach step [list $bank_channel 0 $bank_channel] {
-  lappend bank_x [snap_up [expr {[lindex $bank_x end] + $bank_width + $step}] 0.054]
+  set next [expr {[lindex $bank_x end] + $bank_width + $step}]
+  if {$step == 0} {
+    lappend bank_x [format %.3f $next]
+  } else {
+    lappend bank_x [snap_up $next 0.054]
+  }
 }
 set bank_y [list [snap_up $margin_y 0.048] [snap_down [expr {$core_top - $bank_height}] 0.048]]
 set bank_orient {MY R0 MY R0}

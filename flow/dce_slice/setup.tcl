@@ -39,6 +39,16 @@ set reserved_m6_stripes {{10.5 32.0} {98.0 118.8}}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# spare groups: grid pitch, the reach from every free place to a group, the margin kept
+# from the SRAM pin channels, and the least width of a channel that may hold a group, in um
+# A register's centre lies within 1.2 um of a free place that the reach counts, so a reach
+# of 18 keeps every register within 20 um of a group.
+set spare_pitch 25.0
+set spare_reach 18.0
+set spare_channel_margin 5.0
+set spare_channel_width 12.0
+set spare_clock core_clk
+
 # power grid: layer, width, spacing, pitch, offset
 # Sized from the peak run's current model in the power grid document. A VDD and VSS pair
 # lies against each edge of both reserved stripes, so that the M5 straps over the banks span

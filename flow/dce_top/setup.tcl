@@ -69,6 +69,23 @@ set extra_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# spare groups: grid pitch, the reach from every free place to a group, the margin kept
+# from the SRAM pin channels, and the least width of a channel that may hold a group, in um
+# A register's centre lies within 1.2 um of a free place that the reach counts, so a reach
+# of 18 keeps every register within 20 um of a group.
+set spare_pitch 25.0
+set spare_reach 18.0
+set spare_channel_margin 5.0
+set spare_channel_width 12.0
+set spare_clock core_clk
+
+# revision tie pairs, a tie-high and a tie-low cell for each bit of the ID register's
+# revision, placed in the band between the slices near the AHB registers
+set revision_ties {u_regs.u_revision.g_bit[BIT]}
+set revision_bits 8
+set revision_module u_regs
+set revision_band_masters {dce_slice}
+
 # placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 

@@ -19,6 +19,10 @@ foreach {layer resistance} $extra_layer_resistance {
   set_layer_rc -layer $layer -resistance $resistance
 }
 
+# check that the spare groups stand as placed
+source $flow_dir/scripts/spares.tcl
+check_spare_groups
+
 # save the layout, and the netlist without fill and taps
 write_db $results/final.odb
 write_def $results/final.def

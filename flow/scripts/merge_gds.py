@@ -97,6 +97,10 @@ for cell in merged.each_cell():
         print(f"[ERROR] merge: orphan cell {cell.name}")
         errors += 1
 
-merged.write(out)  # noqa: F821
+# write zeros for the dates, so that a rebuild gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.set_format_from_filename(out)  # noqa: F821
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)  # noqa: F821
 print(f"merge: wrote {out} with {merged.cells()} cells, {errors} errors")  # noqa: F821
 sys.exit(1 if errors else 0)

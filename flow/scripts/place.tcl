@@ -66,6 +66,14 @@ scan_stitch
 
 # timing- and routability-driven placement from there
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
+
+# fix the revision tie pairs near the logic that reads them
+if {[info exists revision_ties]} {
+  source $flow_dir/scripts/rows.tcl
+  source $flow_dir/scripts/revision.tcl
+  place_revision_pairs [revision_pairs $revision_ties $revision_bits] $revision_module $revision_band_masters
+}
+
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 detailed_placement

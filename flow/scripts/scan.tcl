@@ -81,7 +81,7 @@ proc scan_replace_flops {} {
     set clock_pin [$inst findITerm CLK]
     set domain [expr {$clock_pin eq "NULL" ? "" : [clock_port_of $clock_pin]}]
     set scan_master [scan_master_for $master]
-    if {[lsearch -exact $domains $domain] < 0 || [skipped_by_name $name]} {
+    if {[lsearch -exact $domains $domain] < 0 || [skipped_by_name $name] || [string match spare_g* $name]} {
       lappend kept "$name $master $domain"
       continue
     }
@@ -197,11 +197,12 @@ proc connect_scan_out {port_name last} {
 }
 
 # Remove tie cells that nothing reads any more
+# Spare and revision ties are dont_touch and stay, their outputs open.
 proc remove_dead_ties {} {
   set block [ord::get_db_block]
   set removed 0
   foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set used 0
