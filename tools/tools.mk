@@ -67,3 +67,49 @@ equiv-selftest: $(SLICE_SYNTH)/synth.v
 	python3 tools/equiv.py --top dce_slice --netlist $< --files $(SLICE_SYNTH)/files.f \
 		--stages $(SLICE_SYNTH)/stages --job $(EQUIV)/dce_slice.changed $(SLICE_MACROS:%=--macro %) \
 		--clock core_clk --drop scan_out --wall $(EQUIV_WALL) --mutate
+
+# Metal-only ECO: synthesis of the changed RTL, the patch's mapping onto the spare kinds,
+# and the proof of the patched layout's netlist against the changed RTL
+ECO ?= $(BUILD)/eco
+ECO_RTL ?= rtl
+ECO_SLICE_RTL = $(call rtl_files,$(sort $(wildcard $(ECO_RTL)/common/*.sv $(ECO_RTL)/slice/*.sv)))
+ECO_TOP_RTL = $(call rtl_files,$(sort $(wildcard $(ECO_RTL)/common/*.sv $(ECO_RTL)/decoder/*.sv \
+	$(ECO_RTL)/top/*.sv $(ECO_RTL)/slice/*.sv)))
+ECO_MAP := gatesyn $(abspath tools/eco_map.tcl)
+
+# The synthesis reruns when the RTL's content or its file list changes.
+define eco_rtl_sum
+	@test -n "$(strip $(1))" || { echo "eco: no RTL under $(ECO_RTL)"; exit 1; }
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(1); sha256sum $(1) tools/synth.tcl $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "RTL changed: $@"; fi
+endef
+
+$(ECO)/dce_slice/synth/rtl.sum: FORCE
+	$(call eco_rtl_sum,$(ECO_SLICE_RTL),constraints/dce_slice.func.sdc constraints/dce_slice.common.sdc constraints/kit.sdc)
+
+$(ECO)/dce_top/synth/rtl.sum: FORCE
+	$(call eco_rtl_sum,$(ECO_TOP_RTL),constraints/dce_top.func.sdc constraints/dce_top.common.sdc constraints/kit.sdc)
+
+$(ECO)/dce_slice/synth/synth.v: $(ECO)/dce_slice/synth/rtl.sum
+	@printf '%s\n' $(ECO_SLICE_RTL) > $(@D)/files.f
+	gatesyn tools/synth.tcl dce_slice $(@D) constraints/dce_slice.func.sdc $(@D)/files.f \
+		"$(SLICE_MACROS)" "" "$(SLICE_SLVT)" > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; rm -f $@; exit 1; }
+	@tail -n 3 $(@D)/synth.log
+
+$(ECO)/dce_top/synth/synth.v: $(ECO)/dce_top/synth/rtl.sum $(TOP_SLICE_VIEW)
+	@printf '%s\n' $(ECO_TOP_RTL) > $(@D)/files.f
+	gatesyn tools/synth.tcl dce_top $(@D) constraints/dce_top.func.sdc $(@D)/files.f \
+		"$(TOP_MACROS) $(TOP_SLICE_VIEW)" "dce_slice" "$(TOP_SLVT)" > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; rm -f $@; exit 1; }
+	@tail -n 3 $(@D)/synth.log
+
+.PHONY: eco-equiv-slice eco-equiv-top
+eco-equiv-slice:
+	python3 tools/equiv.py --top dce_slice --netlist $(ECO)/dce_slice/final.v --files $(ECO)/dce_slice/synth/files.f \
+		--stages $(ECO)/dce_slice/synth/stages --job $(ECO)/dce_slice/equiv $(SLICE_MACROS:%=--macro %) \
+		--clock core_clk --drop scan_out --wall $(EQUIV_WALL)
+
+eco-equiv-top:
+	python3 tools/equiv.py --top dce_top --netlist $(ECO)/dce_top/final.v --files $(ECO)/dce_top/synth/files.f \
+		--stages $(ECO)/dce_top/synth/stages --job $(ECO)/dce_top/equiv $(TOP_MACROS:%=--macro %) --blackbox dce_slice \
+		$(TOP_CLOCKS:%=--clock %) --drop scan_out --wall $(EQUIV_WALL)
