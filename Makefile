@@ -13,6 +13,7 @@ help:
 	@echo "make peak-check check the peak run's window with probes in the design"
 	@echo "make synth      synthesize both levels"
 	@echo "make place      floorplan and place both levels"
+	@echo "make eco-top    a metal-only ECO of a signed-off layout (ECO_RTL, ECO_START; eco-slice too)"
 	@echo "make signoff    every level to GDS, the whole sign-off of each and the own checks"
 	@echo "make release    the release runs of both levels, after make signoff"
 	@echo "make ci         what CI runs"
@@ -28,6 +29,7 @@ include tests/peak/peak.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # sign-off runs, each with its own output folder
 SIGNOFF := signoff run -j $(THREADS)

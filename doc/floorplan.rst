@@ -189,7 +189,7 @@ repair can still put buffers there. In ``route-9``, 376 of the slice's 2,781
 hold buffers lie in these channels.
 
 The router's own check of the abutted banks leaves no marker between them
-(run ``spares-3``, route stage).
+(release 1.1, route stage).
 
 Ports
 ~~~~~
@@ -641,7 +641,7 @@ the input tie is ``spare_gNN_tie``, driving the net ``spare_gNN_lo``. Groups
 are numbered from 00, south to north in bands of one grid pitch, and west to
 east within a band. The ECO stage finds the cells by these names. Two digits
 allow 100 groups, and the floorplan stage stops beyond that. The top has 99
-(run ``spares-3``), so a larger band or a finer pitch needs a wider number
+(release 1.1), so a larger band or a finer pitch needs a wider number
 there and in the ECO stage.
 
 Placement
@@ -688,16 +688,16 @@ spare check fails if a register lands there.
      - 99, 1,881
    * - Spare cells over the other logic cells
      - 2.08% of 50,157
-     - 2.85% of 66,035
+     - 2.84% of 66,149
    * - Largest distance from a register to a group's centre
      - 16.1 um (9,989 registers)
-     - 17.1 um (14,885 registers)
+     - 17.0 um (14,885 registers)
    * - Free points beyond reach
      - 19, in the offset queue channel
      - none
 
-The figures are those of the floorplan log and of ``make check-spares`` on
-the final DEFs of run ``spares-3``. Logic cells are the standard cells less
+The figures are those of the floorplan logs and of ``make check-spares`` on
+the final DEFs of release 1.1. Logic cells are the standard cells less
 taps and fill. The pictures show the spare cells (red) over the rows (light
 grey), the registers (blue), the SRAMs (dark grey) and, at the top, the
 slices and the revision tie pairs (green). ``make spare-pictures`` draws
@@ -708,6 +708,16 @@ them from the final DEFs.
 
 .. image:: images/spares_top.png
    :alt: Spare groups of the top
+
+The ECO trial on release 1.1 (``runs/eco_trial.rst``) found every kind it
+needed, but it showed where the groups are thin. The AHB read mux and the
+ports' buffers lie at the south edge of the channel between the southern
+slices, where a single column of groups runs north (groups 00 to 03, at
+x = 211 um), so only groups 00 and 01 lie within the ECO stage's 40 um
+radius of them. The trial's patch of the STATUS read path used ten of their
+cells, every inverter and both OAI21 cells among them, so a second fix there
+would find them nearly empty. The next base-layer release should place more
+groups at the south end of that channel, next to the AHB ports.
 
 Clock, scan and keeping
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,9 +755,9 @@ centre of the AHB register block's cells, and fixes them. A bit then changes
 by moving its net from one cell of the pair to the other, 0.16 um away.
 
 The AHB register block lies mostly in the channel between the southern
-slices, near the south pins. In run ``spares-3`` the pairs therefore stand
+slices, near the south pins. In release 1.1 the pairs therefore stand
 in the band's southern rows above that channel, from x = 214.974 um and
-y = 130.41 um, 87.5 um from the centre of the block's cells (place log).
+y = 130.41 um, 88.2 um from the centre of the block's cells (place log).
 
 Checks
 ------

@@ -382,3 +382,7 @@ Records
      - ``make signoff`` from a clean checkout of 82f77f0
      - release 1.0: both levels built from the RTL and signed off, the
        release runs and the own checks
+   * - ``eco_trial.rst``
+     - ``make eco-trial`` on the release 1.1 candidate build
+     - the metal-only ECO stage on both levels: revision 0x03, a STATUS
+       bit and the drain's read age, judged by sign-off and the bench

@@ -73,6 +73,7 @@ step.
 | `make signoff` | Every level from the RTL to GDS, the whole sign-off of each, then the own scripts |
 | `make release` | The release runs of both levels (`signoff run --release`), the slice's then the top's, after `make signoff` |
 | `make scan-sim xprop-sim flat-timing check-targets` | The project's own scan, four-state, flat-timing and target checks ([doc/test.rst](doc/test.rst)) |
+| `make eco-slice eco-top ECO_RTL=DIR ECO_START=DIR` | A metal-only ECO of a signed-off layout onto its spare cells ([doc/eco.rst](doc/eco.rst)) |
 | `make signoff-bench` | Sign-off's bench check on both levels |
 | `make peak-check` | The peak run with probes in the design: every copy unit and decoder busy in every cycle of the window |
 | `make ir-maps IR_RUN=NAME` | Drop maps of both rails and the table of worst drops, from the last sign-off runs |
@@ -86,6 +87,7 @@ step.
 - [Floorplan](doc/floorplan.rst), [power grid](doc/power_grid.rst) and
   [integration notes](doc/integration.rst)
 - [Hand-off](doc/handoff.rst): the files of both levels and their timing views
+- [Metal-only ECO](doc/eco.rst): a late fix on the spare cells
 - [Design review](doc/design_review.rst)
 - [Bench runs](tb/README.rst), [tests](doc/test.rst) and
   [bench cases](tests/cases/README.rst)
