@@ -13,6 +13,10 @@ set hold_buffer_percent 30
 # Sign-off asks for a buffer or pad at each port that switches.
 set port_buffer BUFx4f_ASAP7_75t_R
 
+# No second repair of slew and load on the global routes: the slice meets both at sign-off
+# as it is.
+set route_slew_margin {}
+
 # Metal-only ECO: spare kinds by the name in spare_gNN_<kind><k>, and the kinds that may
 # stand in for one another
 set eco_spare_kinds {

@@ -13,6 +13,11 @@ set hold_buffer_percent 30
 # Sign-off asks for a buffer or pad at each port that switches.
 set port_buffer BUFx4f_ASAP7_75t_R
 
+# Slew and load are repaired again on the global routes, to this margin (percent). Without it,
+# buffers of the timing repair and the scan enable's branch to a slice were left above their
+# slew limits at sign-off.
+set route_slew_margin 20
+
 # Metal-only ECO: spare kinds by the name in spare_gNN_<kind><k>, and the kinds that may
 # stand in for one another
 set eco_spare_kinds {

@@ -66,6 +66,9 @@ tee -file $reports/global_route.rpt \
 
 # repair on the global routes, then route the changes again
 estimate_parasitics -global_routing
+if {$route_slew_margin ne ""} {
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 buffer_bare_ports $port_buffer
