@@ -16,6 +16,7 @@ set port_buffer BUFx4f_ASAP7_75t_R
 # No second repair of slew and load on the global routes: the slice meets both at sign-off
 # as it is.
 set route_slew_margin {}
+set route_buffered_pins {}
 
 # Metal-only ECO: spare kinds by the name in spare_gNN_<kind><k>, and the kinds that may
 # stand in for one another

@@ -18,6 +18,11 @@ set port_buffer BUFx4f_ASAP7_75t_R
 # slew limits at sign-off.
 set route_slew_margin 20
 
+# Each slice's scan enable gets a buffer of its own at the slice. It shared a long branch with
+# decoder flops, which the global routes read under 230 ps and sign-off's extraction at 301 ps,
+# against the pin's limit of 288 ps.
+set route_buffered_pins {u_slice*/scan_en}
+
 # Metal-only ECO: spare kinds by the name in spare_gNN_<kind><k>, and the kinds that may
 # stand in for one another
 set eco_spare_kinds {

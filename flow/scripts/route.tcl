@@ -66,6 +66,13 @@ tee -file $reports/global_route.rpt \
 
 # repair on the global routes, then route the changes again
 estimate_parasitics -global_routing
+foreach pin [get_pins -quiet $route_buffered_pins] {
+  insert_buffer -buffer_cell $port_buffer -load_pins [get_full_name $pin] -buffer_name block_pin_buffer \
+    -net_name block_pin_net
+}
+if {[llength $route_buffered_pins] > 0} {
+  puts "route: [llength [get_pins -quiet $route_buffered_pins]] block pins buffered on their own"
+}
 if {$route_slew_margin ne ""} {
   repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 }
