@@ -592,6 +592,15 @@ wire costs more delay at SS than the wire. At the top the same rule buffered
 path (run ``place-3``). There the buffering of long nets is left to the
 timing-driven placement, which sizes its buffers for the paths they are on.
 
+At the top, the route stage repairs slew and load once more on the global
+routes, with a margin of 20% of each limit, ahead of timing repair. The
+global routes read long band nets lower than sign-off's extraction does: in
+the first build of release 1.1 two pins stood over their limits at sign-off
+while the flow's report listed three others. The scan enable's branch into
+``u_slice1``, which the global routes read under 230 ps, was 301 ps at
+sign-off against the pin's limit of 288 ps, so each slice's ``scan_en`` gets a
+buffer of its own before that repair. The slice's routes need neither step.
+
 Spare cells
 -----------
 

@@ -4,10 +4,12 @@ ECO trial on release 1.1
 Release 1.1 gives both levels spare cell groups and the top a revision byte
 built from tie cell pairs, so that a late fix can be made in metal alone. This
 trial ran the metal-only ECO stage (the Metal-only ECO page) on the release
-1.1 layouts and judged the result with sign-off and the testbench. The start
-was a build of the working tree that became commit d3a8e11, and its DEF and GDS
-files of both levels are byte for byte those of the release build
-(``runs/release.rst``). The change is never released. It lives only as patches under
+1.1 layouts and judged the result with sign-off and the testbench. It ran
+first on the layouts of commit d3a8e11 (run folder ``build/trial``), and
+again on those of commit 00f1c9d, whose top has the slew repair of the route
+stage (run folder ``build/trial11``). The slice's layout is the same in both.
+The figures below are those of ``build/trial11`` where it is named, and of
+``build/trial`` otherwise. The change is never released. It lives only as patches under
 ``tests/cases/eco_trial``, applied to copies in the run folder.
 
 Every figure below comes from the run folder ``build/trial`` (stage output in
@@ -212,6 +214,65 @@ The ``[frozen]`` check was seen to fail on a copy of the top's result with
 
    FAIL  frozen       3 of 4 items passed, 249 s
            fail base_layers: 2 changes: spare_g00_aoi210 (AOI21x1_ASAP7_75t_R gone from 211.95 12.69 MX), spare_g00_aoi210 (AOI21x1_ASAP7_75t_R new at 211.95 12.96 MX)
+
+Second run, on the top of 00f1c9d
+---------------------------------
+
+The route stage of commit 00f1c9d repairs slew on the top's global routes
+and buffers each slice's scan enable, so the top's layout changed and the
+trial ran again on it (``make eco-trial ECO=build/trial11/eco``, starts
+``build/dce_slice`` and ``build/dce_top`` of that commit, 4 min 35 s for both
+levels). The stage found the same changes and made the same choices as in
+the first run, now with the freed tie cell hung on its partner's open net:
+
+::
+
+   eco: mapped patch, try 2: 10 cells (aoi21, aoi22, inv1, inv1, inv1, inv1, inv1, inv1, oai21, oai21)
+   eco: plan: 1 changed items, 1 tie moves, 10 spare cells, 25 nets to route again, 64 edits (30 s)
+   eco: check: pass, 10 spare cells used, 1 tie moves, 26 nets rerouted
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Spare cells used, tie moves
+     - 4, 0
+     - 10, 1
+   * - Stage setup and hold at SS, before and after (ps)
+     - 33.5 and 21.3, 33.5 and 21.2
+     - 67.5 and 41.9, 67.5 and 41.9
+   * - Stage setup and hold at FF, before and after (ps)
+     - 153.2 and 9.2, 153.2 and 9.2
+     - 312.0 and 14.0, 312.0 and 14.0
+   * - Stage time before the GDS
+     - 59 s
+     - 95 s
+   * - Sign-off ``frozen``: cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Sign-off ``frozen``: nets rerouted
+     - 11
+     - 25
+   * - Sign-off setup and hold after the ECO (ps)
+     - +38.0, +9.0
+     - +74.7, +10.2
+
+Sign-off ran ``frozen``, ``equiv``, ``slack`` and ``routing`` on both
+results (``build/signoff/eco11_slice``, ``build/signoff/eco11_top``), and all
+four passed at both levels::
+
+   PASS  frozen       4 of 4 items passed, 246 s
+   PASS  equiv        6 of 6 items passed, 469 s
+   PASS  slack        42 of 42 items passed, 799 s
+   PASS  routing      6 of 6 items passed, 1384 s
+   figures: wire_length_um=6.7996e+05 period_ns=1.176 setup_slack_ns=0.074669 hold_slack_ns=0.010187
+
+The slice's sign-off folder was written from the slice's ECO result before
+the second run rewrote it; the stage's check of the second run reports the
+same four cells and eleven nets. The gate-level bench and the project's
+equivalence were not run again on the second run's netlists.
 
 Project checks
 --------------

@@ -4,8 +4,8 @@ Release 1.0
 Release 1.0 was made from a fresh clone of commit 82f77f0, with an empty
 ``build/`` folder, on the 15-core, 47 GB machine of the project. Every file
 that went into the layouts and the sign-off runs is that commit's. The
-commit that records the run and carries the tag ``v1.0`` differs from
-82f77f0 only in documents and run records: this record, the run index, the
+commit that records the run, 6a1bbe4, differs from 82f77f0 only in
+documents and run records: this record, the run index, the
 README, the integration notes and the bench page.
 
 Commands
@@ -262,3 +262,165 @@ Not run or not judged
 - The slice's two M4 spacing markers between back-to-back banks, left by
   the router's own check, are not counted by sign-off's routing check;
   whether a sampled DRC window covered them was not read.
+
+Release 1.1
+===========
+
+Release 1.1 is the base-layer release for late fixes: spare cell groups at
+both levels, the ID revision from tie-cell pairs, the slice's back-to-back
+banks abutted, the table builders' count written so that the top's rtl check
+is a full proof, and the GDS streamed with fixed dates. The release itself,
+``make signoff`` and ``make release`` from a clean checkout of the release
+commit with an empty build folder, has not been made yet. This section
+records the runs so far.
+
+First run from a clean checkout
+-------------------------------
+
+``make signoff THREADS=8 SIGNOFF='signoff run -j 8 --record'`` ran on a
+fresh clone of commit d3a8e11 with an empty ``build/`` folder (2026-12-21,
+09:02 to 10:55 UTC). Both levels were built from the RTL (slice GDS at 09:04,
+top GDS at 09:09). The slice's whole run ended in SIGNOFF PASS and the top's
+in SIGNOFF FAIL, so ``make`` stopped before its own checks::
+
+  SIGNOFF PASS dce_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  FAIL  electrical   11 of 13 items passed, 1258 s
+        fail slew/func/SS: 2 pins over; worst u_slice1/scan_en 0.3016 ns (at most 0.2877), rebuffer1589/A 0.3287 ns (at most 0.32)
+  SIGNOFF FAIL dce_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The route stage repaired only timing on the global routes, and the flow's
+final report had listed three slew violations (``rebuffer1589/A``,
+``rebuffer2028/A``, ``u_slice0/drn_data[99]``) without stopping. Two fixes
+followed, each judged by a new build and sign-off run of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Result
+   * - 83a8539
+     - repair_design with a 20% slew and load margin on the top's global
+       routes (4,282 buffers, 3,473 resizes)
+     - no violation in the flow's report; sign-off still failed on
+       ``u_slice1/scan_en`` at 0.3013 ns, whose branch the global routes read
+       under 230 ps
+   * - 00f1c9d
+     - a buffer of its own at each slice's ``scan_en``, ahead of that repair
+     - see the top's run below
+
+Neither fix changes the slice: its route stage skips both, and its DEF and
+GDS are byte for byte those of the clean build. The slice's whole run of the
+clean build therefore stands for the slice's layout of every later commit.
+
+The layouts of d3a8e11 were the same bytes in the clean build and in the
+working build (sha256 of ``final.def``: slice ``6ebb11d843965c36``, top
+``b1355d4b8cba4eb7``; of ``final.gds``: slice ``22b79fecf9cb1eb5``, top
+``627d31db8601f1c5``), and the GDS carries no date, so its plain sha256 is
+its hash without dates.
+
+Slice
+-----
+
+From the clean build's whole run (``--record``, 2026-12-21, 09:09 to 09:52
+UTC, beside other runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup at SS, hold at FF (ps)
+     - +45.7, +3.1
+     - +37.7, +9.0
+   * - Power over the peak window (mW, estimate)
+     - 53.91
+     - 54.24
+   * - Static IR drop at peak power, VDD
+     - 0.390%
+     - 0.437% (3.06 mV)
+   * - Cell area (um2), utilization
+     - 7,939.6, 53.6%
+     - 8,094.2, 54.2%
+   * - Coverage, lines and branches
+     - 99.3%, 98.9%
+     - 99.3%, 98.9%
+   * - Mutants caught, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 17 of 20
+   * - DRC on the sampled windows
+     - 0 violations
+     - 0 violations (55 of 273 windows)
+
+Top
+---
+
+The top of commit 00f1c9d was built in the working build folder (``make
+finish-slice finish-top THREADS=4``, 2026-12-21, 11:40 to 11:45 UTC; the
+slice's stages ran again and gave the same bytes), and judged by a whole run
+with ``--record`` beside the slice's whole run of the clean build
+(``signoff run -j 8 --record signoff/dce_top.toml``, 11:46 to 12:49 UTC,
+beside the DRC review draws and the ECO trial)::
+
+  PASS  electrical   13 of 13 items passed, 963 s
+  PASS  slack        42 of 42 items passed, 976 s
+  PASS  rtl          6 of 6 items passed, 653 s
+  PASS  gatesim      24 of 24 items passed, 1723 s
+  PASS  ir           2 of 2 items passed, 2268 s
+  PASS  mutants      2 of 2 items passed, 3256 s
+  PASS  drc          3 of 3 items passed, 3752 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS dce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The rtl check is a full proof: its notes are only the held scan inputs and
+the scan outputs left out, and ``points.txt`` is empty. The project's own
+checks then ran on the same layouts (12:06 to 12:52 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - 00f1c9d
+   * - Setup at SS, hold at FF (ps)
+     - +74.9, +15.5
+     - +74.6, +10.3
+   * - Flat timing with four slices, setup at SS and hold at FF (ps)
+     - +44.8, +7.7
+     - +39.1, +4.3 (hold from ``scan_in[65]`` to ``u_stream.low_half[0]``),
+       both modes
+   * - Power over the peak window (mW, estimate)
+     - 261.64
+     - 263.52, each slice with its run's 54.24
+   * - Static IR drop at 1.25 times peak power (``make check-targets``)
+     - 2.33% at every slice instance, 1.84% top alone
+     - 2.27% at every slice instance, 1.73% top alone
+   * - Cell area of the top (um2)
+     - 10,783
+     - 11,293
+   * - Logic cells (synthesis), all levels
+     - 52,857, about 227,400
+     - 53,065, 227,551 by sign-off's count
+   * - Coverage, lines and branches
+     - 99.0%, 98.9%
+     - 99.0%, 98.9%
+   * - Mutants caught, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - Scan shift (``make scan-sim``)
+     - 16 slice and 89 top chains, then a chunk
+     - 16 slice and 89 top chains, longest 625, then a chunk after the
+       cold reset
+   * - Four-state runs (``make xprop-sim``), peak check
+     - 12 of 12, pass
+     - 12 of 12, pass (426 cycles, copy steps granted in 72.4% of unit
+       cycles)
+   * - SLVT share, slice utilization, channels
+     - 0.4% and 0.1%, 53.6%, 9.912 um
+     - 0.4% and 0.1%, 54.2%, 9.912 um
+
+``runs/signoff.csv`` now holds the slice's figures of the clean build's
+whole run and the top's of this run. Hand-off files and the release runs
+(``--release``) were not made for 1.1.

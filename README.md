@@ -15,19 +15,37 @@ drawn as their abstracts, made by `make pictures readme-picture`.
 
 ## State
 
-Release 1.0 (tag `v1.0`) is signed off. `make signoff`, run on a clean
-checkout of commit `82f77f0` with an empty build folder, built both levels
-from the RTL to GDS (the slice's layout is that of `route-9`, the top's that
-of `route-top-10`), and both levels' whole sign-off runs end in
-**SIGNOFF PASS**, with the locked limits in reach; both release runs
-(`--release`, `make release`) end in SIGNOFF PASS too. The project's own
-checks pass on the same layouts: flat timing, the target checks with the IR
-limit at every slice instance, the scan shift, the four-state runs and the
-peak window's check. `signoff/pending` is empty. The figures below come from
-that run, recorded in [runs/release.rst](runs/release.rst); the closure of
-both levels is in [runs/closure.rst](runs/closure.rst). RTL freeze is
-declared, with the changes made after it listed in the specification. What
-sign-off leaves out or estimates is under Open items.
+Release 1.0 is signed off, and release 1.1 is being made. The releases are
+listed below with the commits that they were built from; the table of
+targets comes from release 1.0.
+
+| Release | Built from | Recorded in | What changed | Sign-off |
+|---|---|---|---|---|
+| 1.0 | `82f77f0`, clean checkout, empty build folder | `6a1bbe4`, [runs/release.rst](runs/release.rst) | First release of both levels | slice: whole and release runs SIGNOFF PASS (28 checks); top: whole and release runs SIGNOFF PASS (30 checks) |
+| 1.1 | not made yet | [runs/release.rst](runs/release.rst) | Spare cell groups at both levels, the ID revision (0x02) from tie-cell pairs, abutted back-to-back banks in the slice, a full RTL proof at the top, GDS with fixed dates, slew repair on the top's global routes, and the metal-only ECO stage | runs so far: slice whole run SIGNOFF PASS (27 checks, clean checkout of `d3a8e11`); top whole run SIGNOFF PASS (29 checks, working build of `00f1c9d`); release runs not made |
+
+Release 1.1 gives both levels what a metal-only late fix needs: 55 spare
+groups in the slice and 99 in the top's band, every register within 17.0 um
+of one, and the ID register's revision byte built from tie-cell pairs. The
+metal-only ECO stage (`make eco-slice`, `make eco-top`,
+[doc/eco.rst](doc/eco.rst)) was tried on the 1.1 layouts and passed
+sign-off's frozen-layout check with the base layers kept
+([runs/eco_trial.rst](runs/eco_trial.rst)). A first `make signoff` from a
+clean checkout of `d3a8e11` ended with the slice in SIGNOFF PASS and the top
+in SIGNOFF FAIL on two slew limits. The route stage now repairs slew on the
+top's global routes and buffers each slice's scan enable; the top of
+`00f1c9d`, with the slice's unchanged layout, ends its whole run in SIGNOFF
+PASS, and flat timing (setup +39.1 ps, hold +4.3 ps), the target checks (IR
+2.27% at every slice instance), the scan shift, the four-state runs and the
+peak check pass on it ([runs/release.rst](runs/release.rst)). The release itself, `make signoff` and
+`make release` from a clean checkout of the release commit, has not been run
+yet. `signoff/pending` is empty. RTL freeze is declared, with the changes
+made after it listed in the specification.
+
+The figures below come from release 1.0 (commit `82f77f0`), recorded in
+[runs/release.rst](runs/release.rst); the closure of both levels is in
+[runs/closure.rst](runs/closure.rst). What sign-off leaves out or estimates
+is under Open items.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -77,6 +95,8 @@ step.
 | `make signoff-bench` | Sign-off's bench check on both levels |
 | `make peak-check` | The peak run with probes in the design: every copy unit and decoder busy in every cycle of the window |
 | `make ir-maps IR_RUN=NAME` | Drop maps of both rails and the table of worst drops, from the last sign-off runs |
+| `make check-spares` | Hold both final layouts to their spare groups: contents, ties, places and the distance from every register |
+| `make gds-hash` | sha256 of both final GDS files, also with their dates zeroed |
 | `make unit-cells` | Logic cells per unit of both synthesized levels |
 | `make pictures readme-picture` | Pictures of the placed and routed layouts |
 
@@ -99,29 +119,31 @@ step.
 Nothing is open in `signoff/pending`. These are what the sign-off runs and
 the own checks leave out, estimate or list:
 
-- DRC ran, as sign-off samples it, on 55 of the slice's 273 windows and 310
-  of the top's 1,548; the other windows were not run.
-- The router's own check of the slice leaves two M4 spacing markers
-  between back-to-back banks 0.02 um apart
-  ([doc/floorplan.rst](doc/floorplan.rst)); sign-off's routing check counts
-  no router violation, and whether a sampled DRC window covered them was not
-  read.
-- The top's RTL-to-netlist check is not a full proof: 20 of its 47,156
-  compare points (`left_q` of the decoders' table builders) rest on 20,000
-  random cycles.
+- Release 1.1 has not been made: `make signoff` and `make release` from a
+  clean checkout of the release commit with an empty build folder are still
+  to be run ([runs/release.rst](runs/release.rst)).
+- DRC ran on sampled windows: sign-off samples 55 of the slice's 273 and 310
+  of the top's 1,548; with two review draws of each level on the 1.1
+  layouts, the windows checked at least once are listed in
+  [runs/drc_draws.rst](runs/drc_draws.rst). The other windows were not run.
 - The SRAM power figures are the specification's estimates, and the macros
   have typical-only timing views, so the power, IR and macro timing figures
   are estimates ([doc/power_grid.rst](doc/power_grid.rst)).
-- The slice's hold slack is +3.1 ps at FF on an input port, against its own
-  zero-hold budget; flat timing with the top's drivers reads +7.7 ps.
+- Release 1.0's slice hold slack is +3.1 ps at FF on an input port (flat
+  timing +7.7 ps); in the 1.1 layouts it is +9.0 ps.
+- The spare groups are thin at the AHB read path: the ECO trial used ten
+  cells of the only two groups within reach, so a second fix there would find
+  them nearly empty ([doc/floorplan.rst](doc/floorplan.rst)). The ECO stage
+  does not use the spare flip-flops, so a fix that adds a register stops it
+  ([doc/eco.rst](doc/eco.rst)).
 - The decoder unit bench lists two cases whose per-chunk overhead exceeds
   the bench's 100 cycles, and the slice unit bench one case whose copies end
   late when every tile is busy. Their causes are traced to the specified
   behaviour ([doc/test.rst](doc/test.rst)).
 - The mutants' equivalence proofs run under a time budget, so a score can
   move between runs of the same files: the slice's control score was 17 of
-  20 in the closure run and 18 of 20 in release 1.0, when one mutant was
-  proved equivalent ([runs/release.rst](runs/release.rst)).
+  20 in the closure run, 18 of 20 in release 1.0 and 17 of 20 in the 1.1
+  runs ([runs/release.rst](runs/release.rst)).
 - The `fill_queues` run catches a fill packer mutant through one stream end
   that a change of decoder or slice timing can move; the mutant is then to
   be applied again by hand ([tb/README.rst](tb/README.rst)).
