@@ -695,9 +695,9 @@ spare check fails if a register lands there.
    * - Groups, spare cells
      - 55, 1,045
      - 99, 1,881
-   * - Spare cells over the other logic cells
+   * - Spare cells as a share of the logic cells
      - 2.08% of 50,157
-     - 2.84% of 66,149
+     - 2.67% of 70,534
    * - Largest distance from a register to a group's centre
      - 16.1 um (9,989 registers)
      - 17.0 um (14,885 registers)
@@ -706,8 +706,8 @@ spare check fails if a register lands there.
      - none
 
 The figures are those of the floorplan logs and of ``make check-spares`` on
-the final DEFs of release 1.1. Logic cells are the standard cells less
-taps and fill. The pictures show the spare cells (red) over the rows (light
+the final DEFs of release 1.1 (clean build of a013e03). Logic cells are the
+standard cells less taps and fill. The pictures show the spare cells (red) over the rows (light
 grey), the registers (blue), the SRAMs (dark grey) and, at the top, the
 slices and the revision tie pairs (green). ``make spare-pictures`` draws
 them from the final DEFs.

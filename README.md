@@ -10,8 +10,9 @@ corner, with 46 SRAM macros.
 
 ![Routed top level: four slices around the band](doc/images/dce_top_routed.png)
 
-The picture is the routed top level of run `route-top-10`, with the slices
-drawn as their abstracts, made by `make pictures readme-picture`.
+The picture is the routed top level of release 1.1 (the clean build of
+`a013e03`), with the slices drawn as their abstracts, made by `make pictures
+readme-picture`.
 
 ## State
 
