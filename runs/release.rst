@@ -269,13 +269,230 @@ Release 1.1
 Release 1.1 is the base-layer release for late fixes: spare cell groups at
 both levels, the ID revision from tie-cell pairs, the slice's back-to-back
 banks abutted, the table builders' count written so that the top's rtl check
-is a full proof, and the GDS streamed with fixed dates. The release itself,
-``make signoff`` and ``make release`` from a clean checkout of the release
-commit with an empty build folder, has not been made yet. This section
-records the runs so far.
+is a full proof, the GDS streamed with fixed dates, slew repair on the top's
+global routes and a buffer at each slice's scan enable.
+
+It was made from a fresh clone of commit a013e03, with an empty ``build/``
+folder, on the 15-core, 47 GB machine of the project. Every file that went
+into the layouts and the sign-off runs is that commit's. The commits after
+it change documents, run records, pictures and the DRC window script only.
+
+Commands
+--------
+
+The runs were started in this order (times in UTC on 2026-12-21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Start
+     - End
+     - Result
+   * - ``make signoff THREADS=8 SIGNOFF='signoff run -j 8 --record'``
+     - 13:20:31
+     - 15:32:07
+     - exit 0: both whole runs in SIGNOFF PASS, every own check passed
+   * - ``make release-slice THREADS=3``, once the slice's whole run had
+       ended, beside the top's whole run and the top's DRC review draws
+     - 14:10:50
+     - 15:34:32
+     - SIGNOFF PASS, 28 checks passed, record 17 of 17 included
+   * - ``make release-top THREADS=8``, once the top's whole run had ended
+     - 15:14:25
+     - 16:17:26
+     - SIGNOFF PASS, 30 checks passed, levels, goals and record 18 of 18
+       included
+   * - ``make handoff handoff-timing THREADS=8``
+     - 15:40:51
+     - 15:42:04
+     - 18 files in the manifest; every port path of the top's views with
+       derates within 0.5 ps of the routed top, on the safe side
+
+``--record`` wrote the figures of both whole runs to ``runs/signoff.csv``,
+and the file came out byte for byte as committed: the release's figures
+equal those recorded from the runs before it (below). The release runs then
+compared their figures with it.
+
+Layouts
+-------
+
+``make signoff`` built both levels from the RTL: the slice's GDS was written
+at 13:22, the top's at 13:27. The slice's whole run then ran from 13:28 to
+14:01 and the top's from 14:01 to 15:12. The router's own check left no
+marker at either level (``route_drc.rpt`` and ``route_drc_check.rpt``
+empty), and sign-off's routing check counts no router violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells (synthesis)
+     - ``final.def`` (sha256, first 16)
+     - ``final.gds`` (sha256, first 16)
+   * - slice
+     - 43,634
+     - ``6ebb11d843965c36``
+     - ``22b79fecf9cb1eb5``
+   * - top
+     - 53,065
+     - ``99fbc28a7764dfc0``
+     - ``04b982dc3e617601``
+
+The GDS carries no date, so its plain sha256 is its hash without dates
+(``make gds-hash``). The slice's files are those of the clean build of
+d3a8e11 below.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - slice, whole (``-j 8 --record``)
+     - SIGNOFF PASS, 27 checks passed; record written, not compared
+     - 33 minutes
+   * - top, whole (``-j 8 --record``), after the slice's
+     - SIGNOFF PASS, 29 checks passed, levels and goals included; record
+       written, not compared
+     - 71 minutes, beside the slice's release run and the DRC review draws
+   * - slice, release (``--release``, ``-j 3``)
+     - SIGNOFF PASS, 28 checks passed, record 17 of 17 included
+     - 84 minutes, beside the top's whole run
+   * - top, release (``--release``, ``-j 8``)
+     - SIGNOFF PASS, 30 checks passed, levels, goals and record 18 of 18
+       included
+     - 63 minutes, beside the handoff and the slice's DRC review draws
+
+The top's whole run reads::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rtl          6 of 6 items passed, 657 s
+        note: compared only with scan_en = 0, test_mode = 0
+  PASS  electrical   13 of 13 items passed, 955 s
+  PASS  slack        42 of 42 items passed, 981 s
+  PASS  gatesim      24 of 24 items passed, 2001 s
+  PASS  ir           2 of 2 items passed, 2044 s
+  PASS  routing      6 of 6 items passed, 2675 s
+  PASS  mutants      2 of 2 items passed, 3481 s
+  PASS  drc          3 of 3 items passed, 4272 s
+        note: the deck ran on 310 of the die's 1548 windows; --seed draws others
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The rtl check is a full proof at both levels: ``points.txt`` is empty, and
+its notes name only the held scan inputs and the scan outputs left out.
+
+The top's release run reads::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rtl          6 of 6 items passed, 440 s
+  PASS  slack        42 of 42 items passed, 997 s
+  PASS  gatesim      24 of 24 items passed, 1824 s
+  PASS  ir           2 of 2 items passed, 1865 s
+  PASS  mutants      2 of 2 items passed, 3112 s
+  PASS  drc          3 of 3 items passed, 3768 s
+        note: the deck ran on 310 of the die's 1548 windows; --seed draws others
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Slice setup at SS, hold at FF (ps)
+     - +45.7, +3.1
+     - +37.7, +9.0
+   * - Top setup at SS, hold at FF (ps)
+     - +74.9, +15.5
+     - +74.6, +10.3
+   * - Flat timing with four slices, setup at SS and hold at FF (ps)
+     - +44.8, +7.7
+     - +39.1, +4.3 (hold from ``scan_in[65]`` to ``u_stream.low_half[0]``),
+       both modes
+   * - Power over the peak window (mW, estimate)
+     - slice 53.91, engine 261.64
+     - slice 54.24, engine 263.52
+   * - Static IR drop at peak power, VDD (sign-off)
+     - slice 0.390%, top 1.48%
+     - slice 0.437% (3.06 mV), top 1.38% (9.67 mV)
+   * - Static IR drop at 1.25 times peak power (``make check-targets``)
+     - 2.33% at every slice instance, 1.84% top alone
+     - 2.27% at every slice instance, 1.73% top alone
+   * - Cell area (um2), slice utilization
+     - slice 7,939.6 at 53.6%, top 10,783
+     - slice 8,094.2 at 54.2%, top 11,293
+   * - Logic cells (synthesis), all levels (sign-off's count)
+     - 43,634 and 52,857, about 227,400
+     - 43,634 and 53,065, 227,551
+   * - Spare cells (``make check-spares``)
+     - none
+     - slice 1,045 in 55 groups (2.08%), top 1,881 in 99 groups (2.67%);
+       furthest register 16.1 and 17.0 um from a group
+   * - Coverage, lines and branches
+     - slice 99.3%, 98.9%; top 99.0%, 98.9%
+     - the same
+   * - Mutants caught, all and control
+     - slice 26 of 30, 18 of 20; top 27 of 30, 19 of 20
+     - slice 26 of 30, 17 of 20; top 27 of 30, 19 of 20
+   * - SLVT share, channels
+     - 0.4% and 0.1%, 9.912 um
+     - 0.4% and 0.1%, 9.912 um
+   * - DRC on the sampled windows
+     - 0 violations
+     - 0 violations, and 0 in the review draws (``runs/drc_draws.rst``)
+
+The slice's release run gave the same figures as its whole run (89), mutant
+scores included, except the RTL simulation's wall time. The
+top's release run gave the same figures as its whole run (104), with the
+same exception.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own scripts on the same layouts
+(15:12 to 15:32 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make flat-timing``
+     - pass: setup +39.1 ps at SS, hold +4.3 ps at FF, both modes
+   * - ``make check-targets``
+     - pass: SLVT 0.4% and 0.1%, slice 54.2% of 206.1 x 128.8 um at 1.60:1,
+       channels 9.912 um, IR at 1.25 times peak power 2.27% at every slice
+       instance and 1.73% at the top, on both rails
+   * - ``make scan-sim``
+     - pass: 16 of 16 slice chains and 89 of 89 top chains, longest 625
+       flip-flops, then after the cold reset a chunk of 20 beats written
+   * - ``make xprop-sim``
+     - pass: 12 of 12 runs of the top RTL from an all-unknown start
+   * - ``make peak-check``
+     - pass: window 1,045 to 1,545 ns, 426 cycles; bank accesses 55.7% of the
+       arbiter's slots, copy steps granted in 72.4% of unit cycles
+   * - ``make check-spares``, in the working build folder on copies of the
+       release build's layouts
+     - pass at both levels: groups kept, fixed and in place, inputs tied
+
+Runs before the release
+-----------------------
 
 First run from a clean checkout
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff THREADS=8 SIGNOFF='signoff run -j 8 --record'`` ran on a
 fresh clone of commit d3a8e11 with an empty ``build/`` folder (2026-12-21,
@@ -307,11 +524,10 @@ followed, each judged by a new build and sign-off run of the top:
        under 230 ps
    * - 00f1c9d
      - a buffer of its own at each slice's ``scan_en``, ahead of that repair
-     - see the top's run below
+     - see the next paragraph
 
 Neither fix changes the slice: its route stage skips both, and its DEF and
-GDS are byte for byte those of the clean build. The slice's whole run of the
-clean build therefore stands for the slice's layout of every later commit.
+GDS are byte for byte those of the clean build, and of the release.
 
 The layouts of d3a8e11 were the same bytes in the clean build and in the
 working build (sha256 of ``final.def``: slice ``6ebb11d843965c36``, top
@@ -319,108 +535,23 @@ working build (sha256 of ``final.def``: slice ``6ebb11d843965c36``, top
 ``627d31db8601f1c5``), and the GDS carries no date, so its plain sha256 is
 its hash without dates.
 
-Slice
------
+The top of 00f1c9d was then built in the working build folder (``make
+finish-slice finish-top THREADS=4``, 11:40 to 11:45 UTC) and judged by a
+whole run with ``--record`` (11:46 to 12:49 UTC): SIGNOFF PASS, 29 checks
+passed, with the figures that the release later reproduced. The own checks
+passed on it too. ``runs/signoff.csv`` holds the slice's figures of the
+clean build of d3a8e11 and the top's of that run; the release's
+``--record`` left it unchanged.
 
-From the clean build's whole run (``--record``, 2026-12-21, 09:09 to 09:52
-UTC, beside other runs):
+Not run or not judged
+---------------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.0
-     - Release 1.1
-   * - Setup at SS, hold at FF (ps)
-     - +45.7, +3.1
-     - +37.7, +9.0
-   * - Power over the peak window (mW, estimate)
-     - 53.91
-     - 54.24
-   * - Static IR drop at peak power, VDD
-     - 0.390%
-     - 0.437% (3.06 mV)
-   * - Cell area (um2), utilization
-     - 7,939.6, 53.6%
-     - 8,094.2, 54.2%
-   * - Coverage, lines and branches
-     - 99.3%, 98.9%
-     - 99.3%, 98.9%
-   * - Mutants caught, all and control
-     - 26 of 30, 18 of 20
-     - 26 of 30, 17 of 20
-   * - DRC on the sampled windows
-     - 0 violations
-     - 0 violations (55 of 273 windows)
-
-Top
----
-
-The top of commit 00f1c9d was built in the working build folder (``make
-finish-slice finish-top THREADS=4``, 2026-12-21, 11:40 to 11:45 UTC; the
-slice's stages ran again and gave the same bytes), and judged by a whole run
-with ``--record`` beside the slice's whole run of the clean build
-(``signoff run -j 8 --record signoff/dce_top.toml``, 11:46 to 12:49 UTC,
-beside the DRC review draws and the ECO trial)::
-
-  PASS  electrical   13 of 13 items passed, 963 s
-  PASS  slack        42 of 42 items passed, 976 s
-  PASS  rtl          6 of 6 items passed, 653 s
-  PASS  gatesim      24 of 24 items passed, 1723 s
-  PASS  ir           2 of 2 items passed, 2268 s
-  PASS  mutants      2 of 2 items passed, 3256 s
-  PASS  drc          3 of 3 items passed, 3752 s
-  PASS  levels       1 of 1 items passed, 0 s
-  PASS  goals        2 of 2 items passed, 0 s
-  SIGNOFF PASS dce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
-The rtl check is a full proof: its notes are only the held scan inputs and
-the scan outputs left out, and ``points.txt`` is empty. The project's own
-checks then ran on the same layouts (12:06 to 12:52 UTC):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.0
-     - 00f1c9d
-   * - Setup at SS, hold at FF (ps)
-     - +74.9, +15.5
-     - +74.6, +10.3
-   * - Flat timing with four slices, setup at SS and hold at FF (ps)
-     - +44.8, +7.7
-     - +39.1, +4.3 (hold from ``scan_in[65]`` to ``u_stream.low_half[0]``),
-       both modes
-   * - Power over the peak window (mW, estimate)
-     - 261.64
-     - 263.52, each slice with its run's 54.24
-   * - Static IR drop at 1.25 times peak power (``make check-targets``)
-     - 2.33% at every slice instance, 1.84% top alone
-     - 2.27% at every slice instance, 1.73% top alone
-   * - Cell area of the top (um2)
-     - 10,783
-     - 11,293
-   * - Logic cells (synthesis), all levels
-     - 52,857, about 227,400
-     - 53,065, 227,551 by sign-off's count
-   * - Coverage, lines and branches
-     - 99.0%, 98.9%
-     - 99.0%, 98.9%
-   * - Mutants caught, all and control
-     - 27 of 30, 19 of 20
-     - 27 of 30, 19 of 20
-   * - Scan shift (``make scan-sim``)
-     - 16 slice and 89 top chains, then a chunk
-     - 16 slice and 89 top chains, longest 625, then a chunk after the
-       cold reset
-   * - Four-state runs (``make xprop-sim``), peak check
-     - 12 of 12, pass
-     - 12 of 12, pass (426 cycles, copy steps granted in 72.4% of unit
-       cycles)
-   * - SLVT share, slice utilization, channels
-     - 0.4% and 0.1%, 53.6%, 9.912 um
-     - 0.4% and 0.1%, 54.2%, 9.912 um
-
-``runs/signoff.csv`` now holds the slice's figures of the clean build's
-whole run and the top's of this run. Hand-off files and the release runs
-(``--release``) were not made for 1.1.
+- DRC ran on sampled windows: 55 of the slice's 273 and 310 of the top's
+  1,548 in the sign-off runs, 118 and 517 with the two review draws of each
+  level (``runs/drc_draws.rst``).
+- Power and IR use the specification's SRAM power figures, and the macros
+  have typical-only timing views: those figures are estimates.
+- The mutants' equivalence proofs run under a time budget: the slice's
+  control score was 18 of 20 in release 1.0 and 17 of 20 here.
+- The metal-only ECO trial (``runs/eco_trial.rst``) ran on the layouts of
+  the working build before the release; it is not part of the release.

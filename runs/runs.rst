@@ -379,16 +379,16 @@ Records
      - the closure of both levels, and their whole and release sign-off runs
        in the working build folder
    * - ``release.rst``
-     - ``make signoff`` from clean checkouts of 82f77f0 and d3a8e11, and
-       the top's fixes after it
-     - release 1.0: both levels built from the RTL and signed off, the
-       release runs and the own checks; release 1.1: the runs so far
+     - ``make signoff`` and ``make release`` from clean checkouts of
+       82f77f0 (1.0) and a013e03 (1.1), and the runs between them
+     - releases 1.0 and 1.1: both levels built from the RTL and signed off,
+       the release runs, the own checks and the hand-off
    * - ``eco_trial.rst``
      - ``make eco-trial`` on the release 1.1 candidate build
      - the metal-only ECO stage on both levels: revision 0x03, a STATUS
        bit and the drain's read age, judged by sign-off and the bench
    * - ``drc_draws.rst``
-     - ``signoff run --only drc --seed 1`` and ``--seed 2`` on the 1.1
-       layouts of both levels
+     - ``signoff run --only drc --seed 1`` and ``--seed 2`` on the release
+       1.1 build of both levels
      - the windows that sign-off's DRC check and two review draws covered,
        and their results

@@ -16,57 +16,57 @@ readme-picture`.
 
 ## State
 
-Release 1.0 is signed off, and release 1.1 is being made. The releases are
-listed below with the commits that they were built from; the table of
-targets comes from release 1.0.
+Release 1.1 is signed off: `make signoff` and `make release` from a clean
+checkout of `a013e03` with an empty build folder ended with both levels in
+SIGNOFF PASS in their whole runs (with `--record`) and their release runs,
+and every own check passed ([runs/release.rst](runs/release.rst)). The
+releases are listed below with the commits that they were built from; the
+table of targets comes from release 1.1.
 
 | Release | Built from | Recorded in | What changed | Sign-off |
 |---|---|---|---|---|
 | 1.0 | `82f77f0`, clean checkout, empty build folder | `6a1bbe4`, [runs/release.rst](runs/release.rst) | First release of both levels | slice: whole and release runs SIGNOFF PASS (28 checks); top: whole and release runs SIGNOFF PASS (30 checks) |
-| 1.1 | not made yet | [runs/release.rst](runs/release.rst) | Spare cell groups at both levels, the ID revision (0x02) from tie-cell pairs, abutted back-to-back banks in the slice, a full RTL proof at the top, GDS with fixed dates, slew repair on the top's global routes, and the metal-only ECO stage | runs so far: slice whole run SIGNOFF PASS (27 checks, clean checkout of `d3a8e11`); top whole run SIGNOFF PASS (29 checks, working build of `00f1c9d`); release runs not made |
+| 1.1 | `a013e03`, clean checkout, empty build folder | [runs/release.rst](runs/release.rst), [runs/drc_draws.rst](runs/drc_draws.rst) | Spare cell groups at both levels, the ID revision (0x02) from tie-cell pairs, abutted back-to-back banks in the slice, a full RTL proof at the top, GDS with fixed dates, slew repair on the top's global routes, and the metal-only ECO stage | slice: whole run SIGNOFF PASS (27 checks, record written), release run SIGNOFF PASS (28 checks); top: whole run SIGNOFF PASS (29 checks, record written), release run SIGNOFF PASS (30 checks) |
 
 Release 1.1 gives both levels what a metal-only late fix needs: 55 spare
 groups in the slice and 99 in the top's band, every register within 17.0 um
 of one, and the ID register's revision byte built from tie-cell pairs. The
 metal-only ECO stage (`make eco-slice`, `make eco-top`,
-[doc/eco.rst](doc/eco.rst)) was tried on the 1.1 layouts and passed
-sign-off's frozen-layout check with the base layers kept
-([runs/eco_trial.rst](runs/eco_trial.rst)). A first `make signoff` from a
-clean checkout of `d3a8e11` ended with the slice in SIGNOFF PASS and the top
-in SIGNOFF FAIL on two slew limits. The route stage now repairs slew on the
-top's global routes and buffers each slice's scan enable; the top of
-`00f1c9d`, with the slice's unchanged layout, ends its whole run in SIGNOFF
-PASS, and flat timing (setup +39.1 ps, hold +4.3 ps), the target checks (IR
-2.27% at every slice instance), the scan shift, the four-state runs and the
-peak check pass on it ([runs/release.rst](runs/release.rst)). The release itself, `make signoff` and
-`make release` from a clean checkout of the release commit, has not been run
-yet. `signoff/pending` is empty. RTL freeze is declared, with the changes
-made after it listed in the specification.
+[doc/eco.rst](doc/eco.rst)) was tried on the 1.1 layouts before the release
+and passed sign-off's frozen-layout check with the base layers kept
+([runs/eco_trial.rst](runs/eco_trial.rst)). The router's own check leaves no
+marker at either level, and the top's rtl check is a full proof. Two further
+DRC draws of each level on the release build were clean: with the whole
+runs, 118 of the slice's 273 windows and 517 of the top's 1,548 were checked
+([runs/drc_draws.rst](runs/drc_draws.rst)). `signoff/pending` is empty. RTL
+freeze is declared, with the changes made after it listed in the
+specification.
 
-The figures below come from release 1.0 (commit `82f77f0`), recorded in
+The figures below come from release 1.1 (commit `a013e03`), recorded in
 [runs/release.rst](runs/release.rst); the closure of both levels is in
 [runs/closure.rst](runs/closure.rst). What sign-off leaves out or estimates
 is under Open items.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | 1,176 ps with 5% OCV | sign-off: slice setup +45.7 ps, hold +3.1 ps; top setup +74.9 ps, hold +15.5 ps | release 1.0: sign-off of both levels |
-| Flat timing, top with four slices | no negative slack | setup +44.8 ps at SS, hold +7.7 ps at FF, both modes | release 1.0: `make flat-timing` |
-| Sustained throughput | at least 10 bytes per cycle | 10.56 bytes per cycle (`output_bytes_per_kcycle` 10,558) | release 1.0: sign-off bench, `test=sustained` |
-| Peak window | every copy unit copies a long match and every decoder emits literals | 426 cycles (1,045 to 1,545 ns), 12 of 12 copy units and 4 of 4 decoders in every cycle, banks at 55.7% of the arbiter's maximum | release 1.0: `make peak-check` |
-| Static IR drop at 1.25 x peak power | 3% per rail, slice and top added | at most 2.33% at every slice instance (slice 2.73 mV and top 10.33 mV at peak), top alone 1.84% | release 1.0: sign-off of both levels, `make check-targets` |
-| Power over the peak window (estimate: SRAM figures of the specification) | sized at RTL freeze from the chip current model | slice 53.91 mW, engine 261.6 mW (each slice at 53.91 mW); the model gave 49.93 and 238.70 mW | release 1.0: sign-off power; run `power-2` of the current model |
-| Slice utilization and aspect | about 52% at 1.6:1 | 53.6% of a 206.1 x 128.8 um core, 1.60:1 | release 1.0: `make check-targets` |
-| Channels between slices | at most 10 um | 9.912 um | release 1.0: `make check-targets` |
-| Top die area | at most 155,600 um2 | 151,674 um2 (425.25 x 356.67 um) | release 1.0: sign-off goals |
-| SLVT share | at most 28% per level | slice 0.4%, top 0.1% of the final cells | release 1.0: `make check-targets` |
-| Scan chains | at most 700 flip-flops | 64 slice chains of 624 or 625, 24 top core chains of 611 or 612, the fabric chain of 140 | release 1.0: `make scan-sim` |
-| Cells | slice about 44,000 planned (ceiling 48,000, size check 72,000), top about 53,000 (ceiling 106,000, size check 159,000) | slice 43,634, top 52,857 logic cells; about 227,400 in all | release 1.0: synthesis (`cells.rpt`) |
-| Mutants caught by the design's own bench | 26 of 30, 14 of 20 in control | slice 26 and 18 (17 in the closure run), top 27 and 19 | release 1.0: sign-off mutants |
-| Coverage | 90% of lines and branches | slice 99.3% and 98.9%, top 99.0% and 98.9% | release 1.0: sign-off coverage |
-| Scan shift on the final netlist | every chain | all 16 slice chains; all 89 top chains, then a chunk after the cold reset | release 1.0: `make scan-sim` |
-| No unknown control output after reset | none | none in the twelve bench runs from an all-unknown start | release 1.0: `make xprop-sim` |
-| BIST through the TAP on the final netlist | pass | passes on the slice's and the top's final netlists, from three random starts and all ones | release 1.0: sign-off gate-level simulation |
+| Core clock at SS, routed and extracted | 1,176 ps with 5% OCV | sign-off: slice setup +37.7 ps, hold +9.0 ps; top setup +74.6 ps, hold +10.3 ps | release 1.1: sign-off of both levels |
+| Flat timing, top with four slices | no negative slack | setup +39.1 ps at SS, hold +4.3 ps at FF, both modes | release 1.1: `make flat-timing` |
+| Sustained throughput | at least 10 bytes per cycle | 10.56 bytes per cycle (`output_bytes_per_kcycle` 10,558) | release 1.1: sign-off bench, `test=sustained` |
+| Peak window | every copy unit copies a long match and every decoder emits literals | 426 cycles (1,045 to 1,545 ns), 12 of 12 copy units and 4 of 4 decoders in every cycle, banks at 55.7% of the arbiter's maximum | release 1.1: `make peak-check` |
+| Static IR drop at 1.25 x peak power | 3% per rail, slice and top added | at most 2.27% at every slice instance (slice 3.06 mV and top 9.67 mV at peak), top alone 1.73% | release 1.1: sign-off of both levels, `make check-targets` |
+| Power over the peak window (estimate: SRAM figures of the specification) | sized at RTL freeze from the chip current model | slice 54.24 mW, engine 263.5 mW (each slice at 54.24 mW); the model gave 49.93 and 238.70 mW | release 1.1: sign-off power; run `power-2` of the current model |
+| Slice utilization and aspect | about 52% at 1.6:1 (49% to 55%) | 54.2% of a 206.1 x 128.8 um core, 1.60:1 | release 1.1: `make check-targets` |
+| Channels between slices | at most 10 um | 9.912 um | release 1.1: `make check-targets` |
+| Top die area | at most 155,600 um2 | 151,674 um2 (425.25 x 356.67 um) | release 1.1: sign-off goals |
+| SLVT share | at most 28% per level | slice 0.4%, top 0.1% of the final cells | release 1.1: `make check-targets` |
+| Scan chains | at most 700 flip-flops | 64 slice chains of 624 or 625, 24 top core chains of 611 or 612, the fabric chain of 140; spare flip-flops left out | release 1.1: placement log, `make scan-sim` |
+| Cells | slice about 44,000 planned (ceiling 48,000, size check 72,000), top about 53,000 (ceiling 106,000, size check 159,000) | slice 43,634, top 53,065 logic cells; 227,551 in all by sign-off's count | release 1.1: synthesis, sign-off levels |
+| Spare cells | about 1% of each level's logic cells, a group within about 20 um of every register | slice 1,045 in 55 groups (2.08%), top 1,881 in 99 groups (2.67%); furthest register 16.1 and 17.0 um from a group | release 1.1 layouts: `make check-spares` |
+| Mutants caught by the design's own bench | 26 of 30, 14 of 20 in control | slice 26 and 17, top 27 and 19 | release 1.1: sign-off mutants |
+| Coverage | 90% of lines and branches | slice 99.3% and 98.9%, top 99.0% and 98.9% | release 1.1: sign-off coverage |
+| Scan shift on the final netlist | every chain | all 16 slice chains; all 89 top chains, then a chunk after the cold reset | release 1.1: `make scan-sim` |
+| No unknown control output after reset | none | none in the twelve bench runs from an all-unknown start | release 1.1: `make xprop-sim` |
+| BIST through the TAP on the final netlist | pass | passes on the slice's and the top's final netlists, from three random starts and all ones | release 1.1: sign-off gate-level simulation |
 
 ## Use
 
@@ -120,18 +120,16 @@ step.
 Nothing is open in `signoff/pending`. These are what the sign-off runs and
 the own checks leave out, estimate or list:
 
-- Release 1.1 has not been made: `make signoff` and `make release` from a
-  clean checkout of the release commit with an empty build folder are still
-  to be run ([runs/release.rst](runs/release.rst)).
 - DRC ran on sampled windows: sign-off samples 55 of the slice's 273 and 310
-  of the top's 1,548; with two review draws of each level on the 1.1
-  layouts, the windows checked at least once are listed in
-  [runs/drc_draws.rst](runs/drc_draws.rst). The other windows were not run.
+  of the top's 1,548; with two review draws of each level on the release
+  1.1 build, 118 and 517 were checked at least once, listed with a map in
+  [runs/drc_draws.rst](runs/drc_draws.rst). The other windows were not run;
+  at the top, 881 of them lie over the slices and 139 in the band.
 - The SRAM power figures are the specification's estimates, and the macros
   have typical-only timing views, so the power, IR and macro timing figures
   are estimates ([doc/power_grid.rst](doc/power_grid.rst)).
-- Release 1.0's slice hold slack is +3.1 ps at FF on an input port (flat
-  timing +7.7 ps); in the 1.1 layouts it is +9.0 ps.
+- Flat timing's worst hold is +4.3 ps at FF, from the top's `scan_in[65]`
+  to `u_stream.low_half[0]`, a scan input path of the band.
 - The spare groups are thin at the AHB read path: the ECO trial used ten
   cells of the only two groups within reach, so a second fix there would find
   them nearly empty ([doc/floorplan.rst](doc/floorplan.rst)). The ECO stage
