@@ -26,11 +26,12 @@ table of targets comes from release 1.1.
 | Release | Built from | Recorded in | What changed | Sign-off |
 |---|---|---|---|---|
 | 1.0 | `82f77f0`, clean checkout, empty build folder | `6a1bbe4`, [runs/release.rst](runs/release.rst) | First release of both levels | slice: whole and release runs SIGNOFF PASS (28 checks); top: whole and release runs SIGNOFF PASS (30 checks) |
-| 1.1 | `a013e03`, clean checkout, empty build folder | [runs/release.rst](runs/release.rst), [runs/drc_draws.rst](runs/drc_draws.rst) | Spare cell groups at both levels, the ID revision (0x02) from tie-cell pairs, abutted back-to-back banks in the slice, a full RTL proof at the top, GDS with fixed dates, slew repair on the top's global routes, and the metal-only ECO stage | slice: whole run SIGNOFF PASS (27 checks, record written), release run SIGNOFF PASS (28 checks); top: whole run SIGNOFF PASS (29 checks, record written), release run SIGNOFF PASS (30 checks) |
+| 1.1 | `a013e03`, clean checkout, empty build folder | `16a105a`, [runs/release.rst](runs/release.rst), [runs/drc_draws.rst](runs/drc_draws.rst) | Spare cell groups at both levels, the ID revision (0x02) from tie-cell pairs, abutted back-to-back banks in the slice, a full RTL proof at the top, GDS with fixed dates, slew repair on the top's global routes, and the metal-only ECO stage | slice: whole run SIGNOFF PASS (27 checks, record written), release run SIGNOFF PASS (28 checks); top: whole run SIGNOFF PASS (29 checks, record written), release run SIGNOFF PASS (30 checks) |
 
 Release 1.1 gives both levels what a metal-only late fix needs: 55 spare
-groups in the slice and 99 in the top's band, every register within 17.0 um
-of one, and the ID register's revision byte built from tie-cell pairs. The
+groups in the slice and 99 in the top's band and the channel between its
+slices, every register within 17.0 um of one, and the ID register's revision
+byte built from tie-cell pairs. The
 metal-only ECO stage (`make eco-slice`, `make eco-top`,
 [doc/eco.rst](doc/eco.rst)) was tried on the 1.1 layouts before the release
 and passed sign-off's frozen-layout check with the base layers kept
