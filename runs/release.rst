@@ -517,7 +517,7 @@ followed, each judged by a new build and sign-off run of the top:
      - Change
      - Result
    * - 83a8539
-     - repair_design with a 20% slew and load margin on the top's global
+     - slew and load repair with a 20% margin on the top's global
        routes (4,282 buffers, 3,473 resizes)
      - no violation in the flow's report; sign-off still failed on
        ``u_slice1/scan_en`` at 0.3013 ns, whose branch the global routes read
