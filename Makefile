@@ -157,6 +157,35 @@ unit-cells:
 	  --unit '^u_tap=TAP' --unit '^u_mbist=BIST' --unit '^u_reset=Reset controller' \
 	  --unit '^u_lanes=Lane routing' --unit '.=Slice port drivers and glue'
 
+# cells added after synthesis at each level, with sign-off's power over the peak window where it exists
+ADDED := $(BUILD)/added_cells
+CASES_ADDED := tests/cases/added_cells
+
+.PHONY: added-cells added-cells-test
+added-cells:
+	@mkdir -p $(ADDED)
+	$(PYTHON) scripts/added_cells.py --build $(BUILD)/dce_slice --level slice --out $(ADDED) \
+	  $(addprefix --power ,$(wildcard $(BUILD)/signoff/dce_slice/power/instances.tsv))
+	$(PYTHON) scripts/added_cells.py --build $(BUILD)/dce_top --level top --out $(ADDED) \
+	  $(addprefix --power ,$(wildcard $(BUILD)/signoff/dce_top/power/instances.tsv))
+
+# the small case must pass, and each bad copy of it must fail with its cause named
+added-cells-test:
+	@rm -rf $(ADDED)/test && mkdir -p $(ADDED)/test
+	$(PYTHON) scripts/added_cells.py --build $(CASES_ADDED)/good --level slice \
+	  --power $(CASES_ADDED)/good/power.tsv --out $(ADDED)/test/good > /dev/null
+	@for case in bad_netlist:"cannot parse netlist line" bad_cell:"no rule classifies"; do \
+	  name=$${case%%:*}; cause=$${case#*:}; \
+	  cp -r $(CASES_ADDED)/good $(ADDED)/test/$$name && cp $(CASES_ADDED)/$$name/* $(ADDED)/test/$$name/; \
+	  if $(PYTHON) scripts/added_cells.py --build $(ADDED)/test/$$name --level slice \
+	      --out $(ADDED)/test/$$name.out 2> $(ADDED)/test/$$name.log > /dev/null; then \
+	    echo "added-cells-test: $$name passed, but must fail"; exit 1; \
+	  fi; \
+	  grep -q "$$cause" $(ADDED)/test/$$name.log || { echo "added-cells-test: $$name failed for another cause:"; \
+	    tail -1 $(ADDED)/test/$$name.log; exit 1; }; \
+	  echo "added-cells-test: $$name fails as it must: $$(tail -1 $(ADDED)/test/$$name.log)"; \
+	done
+
 # sha256 of both final GDS files, also with their dates zeroed
 .PHONY: gds-hash
 gds-hash:

@@ -1,0 +1,9 @@
+VERSION 5.8 ;
+DESIGN mini ;
+UNITS DISTANCE MICRONS 1000 ;
+COMPONENTS 3 ;
+    - TAP_0 TAPCELL_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+    - u_inv INVx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+    - u_reg DFFHQNx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+END COMPONENTS
+END DESIGN
