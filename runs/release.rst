@@ -555,3 +555,111 @@ Not run or not judged
   control score was 18 of 20 in release 1.0 and 17 of 20 here.
 - The metal-only ECO trial (``runs/eco_trial.rst``) ran on the layouts of
   the working build before the release; it is not part of the release.
+
+Checks that do not apply
+------------------------
+
+In release 1.1 (clean build of a013e03: whole runs and release runs) sign-off
+counted ``antenna``, ``frozen``, ``rebuilt`` and ``faults`` as not applicable
+at both levels. Every run gave each of them the same status and note, read
+from ``report.json`` in ``build/signoff/dce_slice``, ``dce_top``,
+``dce_slice.release`` and ``dce_top.release`` of that build. The slice's
+``levels`` and ``goals`` and the whole runs' ``record`` were not applicable
+too, and are not covered here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Level
+     - Whole run
+     - Release run
+     - Reason
+   * - ``antenna``
+     - slice
+     - N/A: "the kit has no antenna rules"
+     - N/A: the same note
+     - The kit's technology LEF holds no antenna rule and its cells no
+       antenna areas, so ``check_antennas`` has nothing to judge (see
+       below).
+   * - ``antenna``
+     - top
+     - N/A: "the kit has no antenna rules"
+     - N/A: the same note
+     - As in the slice. The memory LEFs and the slice's abstract carry no
+       antenna areas either.
+   * - ``frozen``
+     - slice
+     - N/A: "the configuration freezes nothing"
+     - N/A: the same note
+     - The check holds a layout to the start that a ``[frozen]`` section
+       names. Only the level's ECO configuration has one (the ECO's copy of
+       the start DEF, keeping ``base_layers``, ``pins``, ``pin_order`` and
+       ``outline``). A release run judges a layout built from the RTL with
+       every cell placed anew, so there is no earlier layout to keep.
+   * - ``frozen``
+     - top
+     - N/A: "the configuration freezes nothing"
+     - N/A: the same note
+     - As in the slice, with the top's ECO configuration.
+   * - ``rebuilt``
+     - slice
+     - N/A: "no [[rebuilt]] view is listed"
+     - N/A: the same note
+     - The check compares each committed file that a ``[[rebuilt]]`` entry
+       names with the one just built. The project commits no view of
+       either level: the slice's abstract and timing views and the hand-off
+       files are written into ``build/`` by every build. Open item below.
+   * - ``rebuilt``
+     - top
+     - N/A: "no [[rebuilt]] view is listed"
+     - N/A: the same note
+     - As in the slice.
+   * - ``faults``
+     - slice
+     - N/A: "no [[fault]] is listed for this run"
+     - N/A: the same note
+     - The check plants each ``[[fault]]`` (a patch or a damaging build
+       step) in a copy of the project and needs a check or an own test to
+       fail on it. The configuration lists none, for whole or release runs.
+       Open item below.
+   * - ``faults``
+     - top
+     - N/A: "no [[fault]] is listed for this run"
+     - N/A: the same note
+     - As in the slice.
+
+The kit's technology LEF (``asap7_tech_1x_201209.lef``) holds no ANTENNA
+statement, and no pin of the four standard-cell LEFs (R, L, SL and SRAM,
+``1x_220121a``) has an ANTENNAGATEAREA or ANTENNADIFFAREA. The kit has no
+diode cell, and its DRC deck has no antenna rule. The route stage runs
+``check_antennas`` on the global routes and again on the detailed routes,
+writes ``antenna_global.rpt`` and ``antenna_route.rpt``, and stops on any
+violation, because there is no diode to repair one with. In release 1.1 both
+reports of each level are empty, and both route logs read ``route: no
+antenna violation on the global routes``. Without rules these counts are zero
+whatever the wiring, so the stage's check only guards against a kit that
+gains rules. Sign-off's check spent 44.4 s (slice) and 101.0 s (top) in the
+whole runs before it gave N/A. Neither the flow nor sign-off computed an
+antenna ratio of either layout, and the GDS was checked against no other
+antenna deck.
+
+``frozen`` is the check of a metal-only ECO. It passed on the ECO trial's
+layouts, and was seen to fail there on a spare cell moved by one row (the
+ECO trial on release 1.1).
+
+These two are open:
+
+- ``rebuilt``: the project does commit generated files, among them the bench
+  cases, which ``make cases`` writes into ``tests/cases`` from the reference
+  model with fixed seeds. No target writes a fresh copy into ``build/``, so
+  none can be named under ``[[rebuilt]]``, and no run shows that the
+  committed cases are still the model's output. ``make model-test`` reads
+  them back through the model but does not generate them again.
+- ``faults``: the project's own checks are seen to fail on bad inputs
+  through their own targets (the benches on forced port values, cut case
+  files and mutants, ``make check-spares-selftest`` on the spare cases, and
+  ``make eco-selftest-slice`` and ``eco-selftest-top`` on an unpatched start
+  and a moved spare). None of them is listed as a ``[[fault]]``, so
+  sign-off's ``faults`` check plants and judges nothing at either level. The
+  general faults need no entry, since sign-off was tried on them itself.

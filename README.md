@@ -28,6 +28,13 @@ table of targets comes from release 1.1.
 | 1.0 | `82f77f0`, clean checkout, empty build folder | `6a1bbe4`, [runs/release.rst](runs/release.rst) | First release of both levels | slice: whole and release runs SIGNOFF PASS (28 checks); top: whole and release runs SIGNOFF PASS (30 checks) |
 | 1.1 | `a013e03`, clean checkout, empty build folder | `16a105a`, [runs/release.rst](runs/release.rst), [runs/drc_draws.rst](runs/drc_draws.rst) | Spare cell groups at both levels, the ID revision (0x02) from tie-cell pairs, abutted back-to-back banks in the slice, a full RTL proof at the top, GDS with fixed dates, slew repair on the top's global routes, and the metal-only ECO stage | slice: whole run SIGNOFF PASS (27 checks, record written), release run SIGNOFF PASS (28 checks); top: whole run SIGNOFF PASS (29 checks, record written), release run SIGNOFF PASS (30 checks) |
 
+Sign-off counted `antenna`, `frozen`, `rebuilt` and `faults` as not applicable
+at both levels in release 1.1 (clean build of `a013e03`: whole runs and release
+runs). The kit has no antenna rules or diode, so the route stage's antenna
+checks find nothing and no antenna ratio was judged. `frozen` serves the
+metal-only ECO alone. Naming files under `[[rebuilt]]` and project faults under
+`[[fault]]` is open ([runs/release.rst](runs/release.rst)).
+
 Release 1.1 gives both levels what a metal-only late fix needs: 55 spare
 groups in the slice and 99 in the top's band and the channel between its
 slices, every register within 17.0 um of one, and the ID register's revision
