@@ -2,8 +2,9 @@ Metal-only ECO
 ==============
 
 A late fix of a signed-off layout can change the wiring and nothing else. Both
-levels carry spare cell groups on a pitch of about 25 um, and the top carries
-the revision byte of the ID register as eight pairs of tie cells. The ECO stage
+levels carry spare cell groups on a pitch of about 25 um, the top five more
+at its AHB ports, and the top carries the revision byte of the ID register as
+eight pairs of tie cells. The ECO stage
 takes a changed RTL and a signed-off layout, and writes a layout of the same
 cells, in the same places, whose wiring gives the new function. Fill stays as
 it is, so the base layers of the mask set do not change.
@@ -97,7 +98,9 @@ The ECO settings of each level stand beside its repair settings in
    * - Setting
      - Meaning
    * - ``eco_spare_kinds``
-     - Kind name, as in ``spare_gNN_<kind><k>``, and its cell
+     - Kind name, as in ``spare_gNNN_<kind><k>``, and its cell. At the top,
+       ``dff`` (on ``core_clk``) and ``fabric_dff`` (on ``fabric_clk``) are
+       both ``DFFHQNx1`` and are told apart by name
    * - ``eco_substitutes``
      - Kinds that may stand in for one another (the two inverters, the two buffers)
    * - ``eco_radius``
@@ -138,7 +141,11 @@ The patch is mapped by synthesis with a Liberty cut down to the spare kinds
 (``tools/eco_map.tcl``). Each mapped cell takes the nearest free spare to the
 gates that now drive the sinks that it feeds, since the patch takes their
 place. Each group has two NAND2 and two NOR2 cells but only
-one AOI21, OAI21, AOI22, AO22 and XOR2. When the kind that a mapped cell needs
+one AOI21, OAI21, AOI22, AO22 and XOR2. At the AHB read path of the top,
+seven or eight groups lie within the radius of each last stage of the read
+mux, so a patch there finds at least fourteen of each of the first two and
+seven of each of the others (Floorplan, Groups at the AHB ports). When the
+kind that a mapped cell needs
 is used up within the radius, the patch is mapped again without that kind
 and placed again.
 
@@ -177,7 +184,11 @@ Limits
 ------
 
 - A new register, a clock gate or reset change and a new port stop the stage.
-  The spare flip-flops are never used by it.
+  The spare flip-flops are never used by it. Its inventory lists them by
+  kind, the top's ``fabric_dff`` flops apart from the ``dff`` flops, so a
+  patch that takes a register names the flop of its clock by kind:
+  ``fabric_dff`` for ``fabric_clk`` and ``dff`` for ``core_clk``. The ten
+  ``fabric_dff`` flops stand in the five groups at the AHB ports.
 - A patch input may be a net far from the spares, if the layout has no nearer
   net of that function. Timing after the change shows the cost.
 - The router may move wires of untouched nets to make way. The check and

@@ -607,7 +607,9 @@ Spare cells
 Both levels carry groups of spare cells for a metal-only fix. A group holds
 the cells below, all of the R threshold voltage, 19 cells in two rows,
 3.888 um wide. The kit has no 2:1 mux, so the AO22 and one of the group's
-inverters serve as one.
+inverters serve as one. The five groups next to the top's AHB ports hold two
+more flip-flops, of kind ``fabric_dff``, clocked by ``fabric_clk``, and are
+21 cells in 4.968 um.
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +637,11 @@ inverters serve as one.
    * - ``dff``
      - ``DFFHQNx1``
      - 2
-     - registers
+     - registers on ``core_clk``
+   * - ``fabric_dff``
+     - ``DFFHQNx1``
+     - 2, in the groups at the AHB ports only
+     - registers on ``fabric_clk``
    * - ``tiehi``, ``tielo``
      - ``TIEHIx1``, ``TIELOx1``
      - 1, 1
@@ -645,13 +651,14 @@ inverters serve as one.
      - 1
      - ties every input of the group's gates and the D of its flip-flops
 
-Instances are named ``spare_gNN_KINDk``, with ``k`` from 0 for each kind, and
-the input tie is ``spare_gNN_tie``, driving the net ``spare_gNN_lo``. Groups
-are numbered from 00, south to north in bands of one grid pitch, and west to
-east within a band. The ECO stage finds the cells by these names. Two digits
-allow 100 groups, and the floorplan stage stops beyond that. The top has 99
-(release 1.1), so a larger band or a finer pitch needs a wider number
-there and in the ECO stage.
+Instances are named ``spare_gNNN_KINDk``, with ``k`` from 0 for each kind,
+and the input tie is ``spare_gNNN_tie``, driving the net ``spare_gNNN_lo``.
+Groups are numbered from 0, south to north in bands of one grid pitch, and
+west to east within a band. A level of up to 100 groups numbers them with two
+digits and a larger one with three, and the floorplan stage stops beyond
+1,000. The slice's 55 groups are ``spare_g00`` to ``spare_g54`` and the top's
+104 are ``spare_g000`` to ``spare_g103``. The ECO stage and the spare check
+find the cells by these names and take either width.
 
 Placement
 ~~~~~~~~~
@@ -680,6 +687,33 @@ nets were left in the north M6 stripe after every routing pass, and
 ``route-9`` too needed a second pass there. The floorplan log names the free points that are left beyond reach, and the
 spare check fails if a register lands there.
 
+At the top, the groups next to the AHB ports are placed after the grid and
+before the groups for the reach. You set them in ``flow/dce_top/setup.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Meaning
+   * - ``spare_port_pattern``
+     - ``ahb_*``
+     - ports whose pins give the centre the groups are placed around
+   * - ``spare_port_groups``
+     - 5
+     - groups placed there
+   * - ``spare_port_spacing``
+     - 6.0 um
+     - least distance between the centres of a new group and any other
+   * - ``spare_port_clock``
+     - ``fabric_clk``
+     - clock port of the groups' two ``fabric_dff`` flops
+
+Each group goes to the free place nearest to the centre of the ports' pins
+that keeps the spacing, so the groups fill the south end of the channel
+between the southern slices, among the grid's own groups there. The slice
+sets none of these, and its groups are as before.
+
 .. list-table::
    :header-rows: 1
 
@@ -689,15 +723,19 @@ spare check fails if a register lands there.
    * - Grid
      - 9 x 6 cells of 22.90 x 21.46 um
      - 17 x 15 cells of 24.89 x 23.63 um
-   * - Groups on the grid, added for the reach, of them in pin channels
-     - 43, 12, 8
-     - 89, 10, 6
+   * - Groups on the grid, next to the AHB ports, added for the reach, of
+       them in pin channels
+     - 43, none, 12, 8
+     - 89, 5, 10, 6
    * - Groups, spare cells
      - 55, 1,045
-     - 99, 1,881
+     - 104, 1,986
+   * - Spare flip-flops on ``core_clk``, on ``fabric_clk``
+     - 110, none
+     - 208, 10
    * - Spare cells as a share of the logic cells
      - 2.08% of 50,157
-     - 2.67% of 70,534
+     - 2.83% of 70,291
    * - Largest distance from a register to a group's centre
      - 16.1 um (9,989 registers)
      - 17.0 um (14,885 registers)
@@ -705,12 +743,16 @@ spare check fails if a register lands there.
      - 19, in the offset queue channel
      - none
 
-The figures are those of the floorplan logs and of ``make check-spares`` on
-the final DEFs of release 1.1 (clean build of a013e03). Logic cells are the
-standard cells less taps and fill. The pictures show the spare cells (red) over the rows (light
-grey), the registers (blue), the SRAMs (dark grey) and, at the top, the
-slices and the revision tie pairs (green). ``make spare-pictures`` draws
-them from the final DEFs.
+The slice's figures are those of its floorplan log and of ``make
+check-spares`` on its final DEF of release 1.1 (clean build of a013e03). The
+top's are those of run ``spares-top-1``, which took the top from the
+floorplan to the finish with the groups at the AHB ports, on the slice of
+release 1.1. Logic cells are the standard cells less taps and fill. The
+pictures show the spare cells (red) over the rows (light grey), the
+registers (blue), the SRAMs (dark grey) and, at the top, the slices and the
+revision tie pairs (green). ``make spare-pictures`` draws them from the final
+DEFs. Both pictures are of release 1.1, so the top's does not show the groups
+at the AHB ports.
 
 .. image:: images/spares_slice.png
    :alt: Spare groups of the slice
@@ -718,15 +760,64 @@ them from the final DEFs.
 .. image:: images/spares_top.png
    :alt: Spare groups of the top
 
-The ECO trial on release 1.1 (``runs/eco_trial.rst``) found every kind it
-needed, but it showed where the groups are thin. The AHB read mux and the
-ports' buffers lie at the south edge of the channel between the southern
-slices, where a single column of groups runs north (groups 00 to 03, at
-x = 211 um), so only groups 00 and 01 lie within the ECO stage's 40 um
-radius of them. The trial's patch of the STATUS read path used ten of their
-cells, every inverter and both OAI21 cells among them, so a second fix there
-would find them nearly empty. The next base-layer release should place more
-groups at the south end of that channel, next to the AHB ports.
+Groups at the AHB ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB register block (``u_regs``), its read mux and the ports' buffers lie
+at the south end of the channel between the southern slices. The channel's
+rows are 7.9 um wide, so it holds one column of groups. With the grid alone
+that column had a group every 23.5 um, and only two groups lay within the
+ECO stage's radius of 40 um of the read mux's last stage. The ECO trial on
+release 1.1 (the ECO trial run record) took ten of their cells for one patch
+of the STATUS read path, every inverter and both OAI21 cells among them, so a
+second fix there would have found them nearly empty. The five groups at the
+ports fill that column, and the AHB registers, which run on ``fabric_clk``,
+get flip-flops of their own clock there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Lower left corner (um)
+     - Placed by
+   * - ``spare_g000``
+     - 208.764, 1.350
+     - the ports
+   * - ``spare_g003``
+     - 211.464, 6.750
+     - the ports
+   * - ``spare_g002``
+     - 210.708, 12.690
+     - the grid
+   * - ``spare_g001``
+     - 208.764, 18.630
+     - the ports
+   * - ``spare_g004``
+     - 208.764, 25.110
+     - the ports
+   * - ``spare_g006``
+     - 210.708, 36.180
+     - the grid
+   * - ``spare_g005``
+     - 208.764, 42.390
+     - the ports
+   * - ``spare_g007``
+     - 210.708, 59.940
+     - the grid
+
+In run ``spares-top-1`` the last stage of each of the 32 ``ahb_hrdata``
+bits, the cell behind its port buffer, has seven or eight groups within
+40 um (groups 000 to 006, and 007 for 20 of the bits), against two or three
+in release 1.1. Every one of the 100 cells of the read mux's last six
+stages has seven or eight groups within 40 um, eight of those cells lying in
+the band near its own groups (release 1.1: two to eight). All ten
+``fabric_dff`` flops lie within 40 um of every last stage, and 152 of the
+161 ``u_regs`` registers lie within 40 um of one. Of the 81 ``ahb_`` pins,
+56 have the six groups 000 to 004 and 006 within 40 um (release 1.1: groups
+00 and 01). The other 25 lie more than 40 um along the south edge from the
+channel, with no free row nearer, and have none, as in release 1.1. The
+figures come from the final DEF of ``spares-top-1``, with distances taken
+between cell centres and group centres.
 
 Clock, scan and keeping
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -741,6 +832,13 @@ flip-flops with them, and the tree grows from there. The spare check traces
 each spare flip-flop's clock back to ``core_clk``. The finish stage stops if
 a spare cell is no longer fixed or has lost its ``dont_touch``.
 
+The ``fabric_dff`` flops at the top are connected to the net of the
+``fabric_clk`` port in the same way, and the tree builder gives them their
+clock with the AHB registers. In ``spares-top-1`` the ``fabric_clk`` tree has
+156 sinks (146 in release 1.1), and each ``fabric_dff`` flop hangs on a leaf
+buffer four buffers below the port. The spare check traces each one's clock
+back to ``fabric_clk`` and fails on one that reaches another clock.
+
 The spare flip-flops stay off the scan chains. A fix that takes one into use
 can only rewire it with metal, so a chain through it would have to be cut
 and joined again, and the chain lengths and order that the test patterns
@@ -748,7 +846,8 @@ assume would change. Off the chains, a fix leaves the chains and their
 patterns as they are. The register that the fix builds is then not scanned,
 which the fix's test notes must list. The scan swap skips them by name, the
 stitching takes only scan flip-flops, and the removal of unused tie cells
-keeps every ``dont_touch`` tie.
+keeps every ``dont_touch`` tie. The ``fabric_dff`` flops stay off the fabric
+chain in the same way, which keeps its 140 flip-flops (``spares-top-1``).
 
 Revision tie pairs
 ~~~~~~~~~~~~~~~~~~

@@ -265,7 +265,7 @@ check-spares-slice:
 
 check-spares-top:
 	$(PYTHON) scripts/check_spares.py --def $(TOP)/final.def --floorplan-def $(TOP)/floorplan.def \
-	  --clock core_clk
+	  --clock core_clk --fabric-clock fabric_clk
 
 # pictures of the spare groups in the final layouts, for the floorplan document
 .PHONY: spare-pictures
@@ -275,23 +275,34 @@ spare-pictures:
 	$(PYTHON) $(FLOW_DIR)/scripts/spare_picture.py --def $(TOP)/final.def --scale 0.5 \
 	  $(addprefix --lef ,$(CELL_LEFS) $(TOP_MACRO_LEFS)) --out doc/images/spares_top.png
 
-# the spare check on its own cases: the good case passes, and each other case fails the
-# one check named beside it
+# the spare check on its own cases: each good case passes, and each other case fails the
+# one check named beside it, the fabric cases against their own floorplan and with the
+# fabric clock
 SPARE_CASES := missing_cell:group_contents moved:spares_in_place far:register_distance \
 	used:group_connections
-check-spares-selftest:
-	$(PYTHON) scripts/check_spares.py --def tests/cases/spares_good.def \
-	  --floorplan-def tests/cases/spares_floorplan.def --clock core_clk
-	@for entry in $(SPARE_CASES); do \
+FABRIC_SPARE_CASES := fabric_clock:group_connections fabric_lost:fabric_flops
+FABRIC_SPARE_OPTIONS := --floorplan-def tests/cases/spares_fabric_floorplan.def --clock core_clk \
+	--fabric-clock fabric_clk
+
+define spare_cases
+	@for entry in $(1); do \
 	  case=$${entry%%:*}; expected="$${entry#*:}"; expected="$${expected//_/ }"; \
 	  echo "spare case $$case, expecting a miss of $$expected"; \
-	  if output=$$($(PYTHON) scripts/check_spares.py --def tests/cases/spares_$$case.def \
-	      --floorplan-def tests/cases/spares_floorplan.def --clock core_clk); then \
+	  if output=$$($(PYTHON) scripts/check_spares.py --def tests/cases/spares_$$case.def $(2)); then \
 	    echo "$$output"; echo "FAIL: case $$case passed"; exit 1; fi; \
 	  echo "$$output" | grep '^FAIL'; \
 	  echo "$$output" | grep -qx "FAILED: 1 checks: $$expected" \
 	    || { echo "FAIL: case $$case did not fail $$expected alone"; exit 1; }; \
-	done; echo "spare check self-test passed"
+	done
+endef
+
+check-spares-selftest:
+	$(PYTHON) scripts/check_spares.py --def tests/cases/spares_good.def \
+	  --floorplan-def tests/cases/spares_floorplan.def --clock core_clk
+	$(call spare_cases,$(SPARE_CASES),--floorplan-def tests/cases/spares_floorplan.def --clock core_clk)
+	$(PYTHON) scripts/check_spares.py --def tests/cases/spares_fabric_good.def $(FABRIC_SPARE_OPTIONS)
+	$(call spare_cases,$(FABRIC_SPARE_CASES),$(FABRIC_SPARE_OPTIONS))
+	@echo "spare check self-test passed"
 
 # floorplan and scan targets held against the placed layouts
 check-floorplan: check-floorplan-slice check-floorplan-top

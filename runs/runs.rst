@@ -392,7 +392,7 @@ Records
        1.1 build of both levels
      - the windows that sign-off's DRC check and two review draws covered,
        and their results
-   * - ``cell_recovery.rst``
-     - ``make added-cells`` on the release 1.1 build
-     - nothing yet: the baseline count of the cells added after synthesis,
-       by stage, kind and hold endpoint class, with their area and power
+   * - ``spare_groups_top.rst``
+     - ``spares-top-1``, the top from the floorplan on the release 1.1 slice
+     - five spare groups at the AHB ports with ``fabric_dff`` flops on
+       ``fabric_clk``, and three-digit group numbers at the top

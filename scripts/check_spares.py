@@ -22,7 +22,10 @@ for kind, count in COUNTS.items():
     for index in range(count):
         EXPECTED[f"{kind}{index}"] = CONTENTS[kind]
 
-SPARE = re.compile(r"^spare_g(\d\d)_(\w+)$")
+# the flops that the groups at the fabric ports hold besides, on the fabric clock
+FABRIC = {f"fabric_dff{index}": "DFFHQNx1" for index in range(2)}
+
+SPARE = re.compile(r"^spare_g(\d{2,3})_(\w+)$")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
@@ -142,6 +145,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF")
     parser.add_argument("--floorplan-def", help="the DEF where the spares were first placed")
     parser.add_argument("--clock", required=True, help="port whose clock the spare flops take")
+    parser.add_argument("--fabric-clock", help="port whose clock the fabric_dff flops take; "
+                        "without it a group may hold none")
     parser.add_argument("--lef", action="append", default=[], help="LEF of further cells")
     parser.add_argument("--reach", type=float, default=20.0, help="largest register distance (um)")
     parser.add_argument("--share", type=float, default=1.0, help="least spare share of logic cells (%)")
@@ -200,39 +205,61 @@ def main():
 
     # groups and their contents
     groups = {}
+    widths = set()
     for name, component in components.items():
         match = SPARE.match(name)
         if match:
             groups.setdefault(int(match.group(1)), {})[match.group(2)] = name
+            widths.add(len(match.group(1)))
     count = len(groups)
     numbers = sorted(groups)
-    check("group count", count > 0 and numbers == list(range(count)),
-          f"{count} groups, numbered {numbers[0] if numbers else '-'} to {numbers[-1] if numbers else '-'}")
+    digits = max(2, len(str(count - 1)))
+    check("group count", count > 0 and numbers == list(range(count)) and widths == {digits},
+          f"{count} groups, numbered {numbers[0] if numbers else '-'} to {numbers[-1] if numbers else '-'}, "
+          f"{'/'.join(str(w) for w in sorted(widths)) or '-'} digits (expected {digits})")
     if args.floorplan_def:
         _, reference, _ = read_def(args.floorplan_def, keep_nets=False)
         reference_groups = {int(SPARE.match(n).group(1)) for n in reference if SPARE.match(n)}
         check("groups kept", reference_groups == set(groups),
               f"{len(reference_groups)} groups in the floorplan, {count} in the layout")
 
+    # A group holding any fabric_dff flop must hold the full set of them.
     faults = []
+    fabric_groups = []
     for number, cells in sorted(groups.items()):
-        prefix = f"spare_g{number:02d}_"
-        missing = sorted(set(EXPECTED) - set(cells))
-        extra = sorted(set(cells) - set(EXPECTED))
+        expected = dict(EXPECTED)
+        if args.fabric_clock and set(cells) & set(FABRIC):
+            expected.update(FABRIC)
+            fabric_groups.append(number)
+        missing = sorted(set(expected) - set(cells))
+        extra = sorted(set(cells) - set(expected))
         if missing or extra:
-            faults.append(f"group {number:02d}: missing {missing or 'none'}, extra {extra or 'none'}")
+            faults.append(f"group {number:0{digits}d}: missing {missing or 'none'}, extra {extra or 'none'}")
         for suffix, name in cells.items():
             master = components[name]["master"]
-            if suffix in EXPECTED and master != EXPECTED[suffix] + SUFFIX:
-                faults.append(f"{name} is {master}, not {EXPECTED[suffix]}{SUFFIX}")
+            if suffix in expected and master != expected[suffix] + SUFFIX:
+                faults.append(f"{name} is {master}, not {expected[suffix]}{SUFFIX}")
+    fabric = f", {len(EXPECTED) + len(FABRIC)} in the {len(fabric_groups)} with fabric_dff flops" \
+        if args.fabric_clock else ""
     check("group contents", not faults,
-          f"{len(EXPECTED)} cells a group, {len(faults)} faults {faults[:3] or ''}")
+          f"{len(EXPECTED)} cells a group{fabric}, {len(faults)} faults {faults[:3] or ''}")
+
+    # fabric flops: some group holds them, and the same groups as in the floorplan
+    if args.fabric_clock:
+        detail = f"{len(fabric_groups) * len(FABRIC)} fabric_dff flops in groups " \
+                 f"{', '.join(f'{n:0{digits}d}' for n in fabric_groups) or 'none'}"
+        kept = True
+        if args.floorplan_def:
+            planned = sorted({int(SPARE.match(n).group(1)) for n in reference
+                              if SPARE.match(n) and SPARE.match(n).group(2) in FABRIC})
+            kept = planned == fabric_groups
+            detail += f"; the floorplan has them in {', '.join(f'{n:0{digits}d}' for n in planned) or 'none'}"
+        check("fabric flops", bool(fabric_groups) and kept, detail)
 
     # connections: inputs on the group's tie, flops on the clock, outputs open
     faults = []
     for number, cells in sorted(groups.items()):
-        prefix = f"spare_g{number:02d}_"
-        tie_net = prefix + "lo"
+        tie_net = f"spare_g{number:0{digits}d}_lo"
         if tie_net not in nets:
             faults.append(f"no net {tie_net}")
             continue
@@ -252,10 +279,13 @@ def main():
                 elif pin_direction == "OUTPUT":
                     if net is not None and len(nets[net]) > 1:
                         faults.append(f"{name}/{pin} drives {net}")
+                elif pin == "CLK" and suffix in FABRIC and not args.fabric_clock:
+                    faults.append(f"{name} is a fabric flop, but no fabric clock is given")
                 elif pin == "CLK":
+                    clock = args.fabric_clock if suffix in FABRIC else args.clock
                     source = clock_source(name, pin)
-                    if source != args.clock:
-                        faults.append(f"{name}/CLK comes from {source}, not {args.clock}")
+                    if source != clock:
+                        faults.append(f"{name}/CLK comes from {source}, not {clock}")
                 else:
                     expected.add((name, pin))
                     if net != tie_net:
@@ -264,8 +294,10 @@ def main():
         if others:
             faults.append(f"{tie_net} also reaches {others[:3]}")
     flops = sum(1 for cells in groups.values() for suffix in cells if suffix.startswith("dff"))
+    fabric_flops = sum(1 for cells in groups.values() for suffix in cells if suffix in FABRIC)
+    fabric = f", {fabric_flops} from {args.fabric_clock}" if args.fabric_clock else ""
     check("group connections", not faults,
-          f"every input on the group's tie net, {flops} flops clocked from {args.clock}, outputs open; "
+          f"every input on the group's tie net, {flops} flops clocked from {args.clock}{fabric}, outputs open; "
           f"{len(faults)} faults {faults[:3] or ''}")
 
     # places: fixed, and where the floorplan put them
@@ -298,7 +330,7 @@ def main():
             worst = (distance, name, number)
     check("register distance", worst[0] <= args.reach,
           f"{len(registers)} registers, the furthest {worst[0]:.1f} um from a group centre "
-          f"({worst[1]} to group {worst[2]:02d}, at most {args.reach:.0f})")
+          f"({worst[1]} to group {worst[2]:0{digits}d}, at most {args.reach:.0f})")
 
     # share of the logic cells
     logic = [name for name, c in components.items() if not SPARE.match(name)

@@ -23,13 +23,16 @@ set route_slew_margin 20
 # against the pin's limit of 288 ps.
 set route_buffered_pins {u_slice*/scan_en}
 
-# Metal-only ECO: spare kinds by the name in spare_gNN_<kind><k>, and the kinds that may
+# Metal-only ECO: spare kinds by the name in spare_gNNN_<kind><k>, and the kinds that may
 # stand in for one another
+# dff is clocked by core_clk and fabric_dff, in the groups at the AHB ports, by fabric_clk. The
+# two never stand in for one another. Where two kinds share a cell, the later one names that
+# cell in a mapped patch, so dff follows fabric_dff.
 set eco_spare_kinds {
   inv1 INVx1_ASAP7_75t_R inv2 INVx2_ASAP7_75t_R buf2 BUFx2_ASAP7_75t_R buf4 BUFx4_ASAP7_75t_R
   nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R
-  aoi22 AOI22x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R dff DFFHQNx1_ASAP7_75t_R
-  tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R
+  fabric_dff DFFHQNx1_ASAP7_75t_R dff DFFHQNx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R
 }
 set eco_substitutes {inv1 inv2 inv2 inv1 buf2 buf4 buf4 buf2}
 

@@ -79,6 +79,15 @@ set spare_channel_margin 5.0
 set spare_channel_width 12.0
 set spare_clock core_clk
 
+# spare groups at the AHB ports: port pattern, groups, least distance between group centres
+# in um, and the clock of the two more flops that each holds
+# The AHB read mux and the port buffers stand at the south end of the channel between the
+# southern slices, where the grid alone left two groups within the ECO radius of 40 um.
+set spare_port_pattern ahb_*
+set spare_port_groups 5
+set spare_port_spacing 6.0
+set spare_port_clock fabric_clk
+
 # revision tie pairs, a tie-high and a tie-low cell for each bit of the ID register's
 # revision, placed in the band between the slices near the AHB registers
 set revision_ties {u_regs.u_revision.g_bit[BIT]}

@@ -2,7 +2,8 @@
 """Spare check cases"""
 
 # Writes small DEF files for scripts/check_spares.py into tests/cases: a floorplan with two
-# spare groups, a layout that passes against it, and layouts with one fault each.
+# spare groups, a layout that passes against it, and layouts with one fault each, then the
+# same for three groups, of which 01 and 02 hold the fabric_dff flops on fabric_clk.
 
 import argparse
 import os
@@ -21,16 +22,17 @@ CELLS = [
     ("ao220", "AO22x1", 9, ["A1", "A2", "B1", "B2"]), ("dff0", "DFFHQNx1", 20, ["D"]),
     ("dff1", "DFFHQNx1", 20, ["D"]), ("tiehi0", "TIEHIx1", 3, []), ("tielo0", "TIELOx1", 3, []),
 ]
+FABRIC_CELLS = [("fabric_dff0", "DFFHQNx1", 20, ["D"]), ("fabric_dff1", "DFFHQNx1", 20, ["D"])]
 GROUPS = [(5400, 5400), (34560, 16200)]
 REGISTERS = [("reg_a", 10800, 10800), ("reg_b", 40000, 20250), ("reg_c", 24840, 13500)]
 
 
-def group_cells(number, origin):
+def group_cells(number, origin, fabric=False):
     """The cells of one group in two rows, each cell into the shorter row."""
     x, y = origin
     widths = [0, 0]
     placed = []
-    for name, cell, sites, pins in CELLS:
+    for name, cell, sites, pins in CELLS + (FABRIC_CELLS if fabric else []):
         row = 1 if widths[1] < widths[0] else 0
         orient = "N" if (y // ROW + row) % 2 == 0 else "FS"
         placed.append((f"spare_g{number:02d}_{name}", cell, x + widths[row] * 54, y + row * ROW, orient, pins))
@@ -38,13 +40,16 @@ def group_cells(number, origin):
     return placed
 
 
-def write_case(path, title, groups, registers, drop=(), moved=(), rewired=None):
+def write_case(path, title, groups, registers, drop=(), moved=(), rewired=None, fabric=None, clocks=None):
     components = []
     nets = {"core_clk": ["( PIN core_clk )", "( clock_buffer A )"], "clock_leaf": ["( clock_buffer Y )"]}
+    if fabric is not None:
+        nets.update({"fabric_clk": ["( PIN fabric_clk )", "( fabric_buffer A )"],
+                     "fabric_leaf": ["( fabric_buffer Y )"]})
     for number, origin in enumerate(groups):
         tie_net = f"spare_g{number:02d}_lo"
         nets[tie_net] = []
-        for name, cell, x, y, orient, pins in group_cells(number, origin):
+        for name, cell, x, y, orient, pins in group_cells(number, origin, number in (fabric or ())):
             if name in drop:
                 continue
             if name in moved:
@@ -56,8 +61,11 @@ def write_case(path, title, groups, registers, drop=(), moved=(), rewired=None):
                 net = (rewired or {}).get((name, pin), tie_net)
                 nets.setdefault(net, []).append(f"( {name} {pin} )")
             if cell.startswith("DFF"):
-                nets["clock_leaf"].append(f"( {name} CLK )")
+                leaf = "fabric_leaf" if "_fabric_dff" in name else "clock_leaf"
+                nets[(clocks or {}).get(name, leaf)].append(f"( {name} CLK )")
     components.append("- clock_buffer BUFx4_ASAP7_75t_R + PLACED ( 27000 540 ) N ;")
+    if fabric is not None:
+        components.append("- fabric_buffer BUFx4_ASAP7_75t_R + PLACED ( 32400 540 ) N ;")
     for name, x, y in registers:
         components.append(f"- {name} DFFHQNx1_ASAP7_75t_R + PLACED ( {x} {y} ) N ;")
         nets["clock_leaf"].append(f"( {name} CLK )")
@@ -66,9 +74,10 @@ def write_case(path, title, groups, registers, drop=(), moved=(), rewired=None):
              "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 60000 30240 ) ;",
              f"COMPONENTS {len(components)} ;"]
     lines += ["    " + line for line in components]
-    lines += ["END COMPONENTS", "PINS 1 ;",
-              "    - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK ;", "END PINS",
-              f"NETS {len(nets)} ;"]
+    pins = ["    - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK ;"]
+    if fabric is not None:
+        pins.append("    - fabric_clk + NET fabric_clk + DIRECTION INPUT + USE CLOCK ;")
+    lines += ["END COMPONENTS", f"PINS {len(pins)} ;"] + pins + ["END PINS", f"NETS {len(nets)} ;"]
     for net, connections in nets.items():
         lines.append(f"    - {net} {' '.join(connections)} + USE SIGNAL ;")
     lines += ["END NETS", "END DESIGN", ""]
@@ -89,6 +98,18 @@ def main():
     write_case(out("far"), "a register 30 um from both groups", GROUPS, REGISTERS + [("reg_far", 5400, 29160)])
     write_case(out("used"), "a spare inverter's input on the clock", GROUPS, REGISTERS,
                rewired={("spare_g00_inv10", "A"): "clock_leaf"})
+
+    # groups 01 and 02 hold the fabric flops
+    groups = GROUPS + [(48600, 5400)]
+    fabric = {1, 2}
+    write_case(out("fabric_floorplan"), "three spare groups as first placed, 01 and 02 with fabric flops",
+               groups, [], fabric=fabric)
+    write_case(out("fabric_good"), "the fabric groups unchanged and three registers within reach",
+               groups, REGISTERS, fabric=fabric)
+    write_case(out("fabric_clock"), "spare_g01_fabric_dff1 clocked from core_clk", groups, REGISTERS,
+               fabric=fabric, clocks={"spare_g01_fabric_dff1": "clock_leaf"})
+    write_case(out("fabric_lost"), "group 02 without its fabric flops", groups, REGISTERS,
+               fabric=fabric, drop={"spare_g02_fabric_dff0", "spare_g02_fabric_dff1"})
 
 
 if __name__ == "__main__":
