@@ -14,6 +14,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 source [file join $here kit.sdc]
 
+# load the outputs as the top's wires do
+# The top's routes from a slice pin across the channel to the band reach 28.9 fF,
+# against the kit's 4 fF, and sign-off failed the slew of three such pins.
+set_load 30 [all_outputs]
+
 # derate the macros, which have a typical view only
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]

@@ -32,12 +32,20 @@ set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 set jtag_outside [at_mean_arrival jtag_tck]
 
+# The flow keeps extra hold slack at the inputs alone (port_hold_margin, ps).
+# Flat timing takes the budgets' reference register among the slices' registers
+# too, and so reads the inputs' hold paths shorter than the top does alone.
+# Sign-off and flat timing leave it unset, so the minimum budget stays 0.
+if {![info exists ::port_hold_margin]} {
+  set ::port_hold_margin 0
+}
+
 proc port_budget {outside delay ports} {
   set inputs [get_ports $ports -filter "direction == input"]
   set outputs [get_ports $ports -filter "direction == output"]
   if {[llength $inputs]} {
     set_input_delay {*}$outside -max $delay $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min [expr {-$::port_hold_margin}] $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$outside -max $delay $outputs

@@ -204,19 +204,22 @@ Layers and M6 stripes
 ~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M2 to M6. Two horizontal M6 blockage stripes, from 10.5 to
-32.0 um and from 98.0 to 118.8 um above the port edge, run over the full
+32.0 um and from 99.0 to 118.8 um above the port edge, run over the full
 width of the slice above the two bank rows. Each is about a sixth of the
 slice's height, over its bank row. Together they cover a third of the
 slice's height, and the crossbar stripe keeps its full M6. The stripes also
 hold the slice's own M6 straps out, so that they are empty in the slice and
 free in its abstract. The top routes its write and staging buses there.
 
-The north stripe starts 2.6 um above the offset queue SRAMs' south edge. The
+The north stripe starts 3.6 um above the offset queue SRAMs' south edge. The
 pins of the west offset SRAM face the channel between the pair, while most
 of the offset queue's logic lies west of it, so some of its read data nets
 cross the SRAM on M6. With the stripe from 97.3 um, three of them were left
-in the stripe by the router (sign-off's routing check on ``route-7``). With
-the stripe from 98.0 um, from ``route-8`` on, they cross below it.
+in the stripe by the router (sign-off's routing check on ``route-7``). From
+98.0 um they crossed below it in release 1.1, but the layouts of the release
+1.2 settings left two of them in the stripe after every pass (runs
+``recovery-2`` to ``recovery-6``). With the stripe from 99.0 um they cross
+below it again.
 
 Power grid
 ~~~~~~~~~~

@@ -49,7 +49,7 @@ PLACE_SCRIPTS := $(COMMON_SCRIPTS) $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scr
 	$(FLOW_DIR)/scripts/rows.tcl $(FLOW_DIR)/scripts/revision.tcl
 LATER_SCRIPTS := tools/pnr.mk flow/flow.mk $(FLOW_DIR)/scripts/corners.tcl $(FLOW_DIR)/scripts/stage.tcl
 CTS_SCRIPTS := $(LATER_SCRIPTS) $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/clock_report.tcl
-ROUTE_SCRIPTS := $(LATER_SCRIPTS) $(FLOW_DIR)/scripts/route.tcl
+ROUTE_SCRIPTS := $(LATER_SCRIPTS) $(FLOW_DIR)/scripts/route.tcl tools/pnr_repair.tcl
 FINISH_SCRIPTS := $(LATER_SCRIPTS) $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/clock_report.tcl \
 	$(FLOW_DIR)/scripts/spares.tcl
 

@@ -14,7 +14,7 @@ CELL_LEFS = [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
 MACRO = re.compile(r"^(fakeram|fakeregfile)")
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
-SPARE = re.compile(r"^spare_g\d\d_")
+SPARE = re.compile(r"^spare_g\d+_")
 HOLD = re.compile(r"^(.*/)?hold\d+$")
 
 # Kinds of added cells: stage, name pattern, master pattern, kind. The first match wins,

@@ -65,6 +65,7 @@ model_and_units() {
   step model-selftest make -s model-test
   step unit-benches make -s unit
   step spare-check-cases make -s check-spares-selftest
+  step added-cells-cases make -s added-cells-test
 }
 
 slice_flow() {

@@ -3,9 +3,10 @@
 # setup margin for the wires still to come (ps)
 set setup_margin 10
 
-# Hold inside the slice reads a few ps worse in flat timing than alone, so the slice
-# repairs hold to this margin (ps).
-set hold_margin 10
+# Hold is repaired once, on the global routes, to this margin (ps). Extraction read the
+# slice's worst hold 1 ps above the route stage's estimate, and flat timing reads it as
+# the slice does alone.
+set hold_margin 5
 
 # The SRAM inputs need about 50 ps of hold at every corner, five buffers or so an input.
 set hold_buffer_percent 30

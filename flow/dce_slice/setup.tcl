@@ -33,7 +33,7 @@ set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # M6 left free for the top's buses, {bottom top} in um
 # Each stripe is about a sixth of the height, over a bank row. The north one starts
 # 2.6 um above the offset SRAMs, so that their read data can cross them on M6 below it.
-set reserved_m6_stripes {{10.5 32.0} {98.0 118.8}}
+set reserved_m6_stripes {{10.5 32.0} {99.0 118.8}}
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R

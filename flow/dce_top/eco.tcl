@@ -3,9 +3,14 @@
 # setup margin for the wires still to come (ps)
 set setup_margin 10
 
-# Flat timing takes the port budgets from a reference register among the slices' flops too,
-# and read a scan input 1.0 ps short of hold after a repair to 5 ps, so the top repairs to 20 (ps).
-set hold_margin 20
+# Hold is repaired once, on the global routes, to this margin (ps). Extraction and sign-off
+# read the top's worst hold up to 6 ps below the route stage's estimate.
+set hold_margin 10
+
+# The inputs keep this much more (ps). Flat timing takes the port budgets' reference register
+# among the slices' registers too, which the tree reaches 7.3 ps earlier at FF than the top's
+# own reference.
+set port_hold_margin 8
 
 # The SRAM inputs need about 50 ps of hold at every corner, five buffers or so an input.
 set hold_buffer_percent 30
@@ -13,10 +18,8 @@ set hold_buffer_percent 30
 # Sign-off asks for a buffer or pad at each port that switches.
 set port_buffer BUFx4f_ASAP7_75t_R
 
-# Slew and load are repaired again on the global routes, to this margin (percent). Without it,
-# buffers of the timing repair and the scan enable's branch to a slice were left above their
-# slew limits at sign-off.
-set route_slew_margin 20
+# Slew and load are repaired again on the global routes, to the limits themselves (percent).
+set route_slew_margin 0
 
 # Each slice's scan enable gets a buffer of its own at the slice. It shared a long branch with
 # decoder flops, which the global routes read under 230 ps and sign-off's extraction at 301 ps,

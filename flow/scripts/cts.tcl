@@ -49,9 +49,8 @@ estimate_parasitics -placement
 # report the clock arrivals before repair
 report_clock_arrivals $reports/clock_tree.rpt [concat $macro_masters $block_masters]
 
-# repair setup, then hold at both corners
+# repair setup
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 file delete $reports/check_placement_cts.rpt
 check_placement -verbose -report_file_name $reports/check_placement_cts.rpt

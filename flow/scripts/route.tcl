@@ -7,9 +7,11 @@ file mkdir $reports
 source $flow_dir/$::env(DESIGN)/setup.tcl
 source $flow_dir/scripts/corners.tcl
 source $flow_dir/scripts/stage.tcl
+source tools/pnr_repair.tcl
 
-# load the clock tree and the constraints with it
+# load the clock tree, the repair settings and the constraints
 read_db $results/cts.odb
+source $flow_dir/$::env(DESIGN)/eco.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -17,7 +19,6 @@ foreach {layer resistance} $extra_layer_resistance {
   set_layer_rc -layer $layer -resistance $resistance
 }
 source $flow_dir/$::env(DESIGN)/clock.tcl
-source $flow_dir/$::env(DESIGN)/eco.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -65,6 +66,7 @@ tee -file $reports/global_route.rpt \
   [list global_route -congestion_report_file $reports/congestion_route.rpt -verbose]
 
 # repair on the global routes, then route the changes again
+repair_to_limits_only
 estimate_parasitics -global_routing
 foreach pin [get_pins -quiet $route_buffered_pins] {
   insert_buffer -buffer_cell $port_buffer -load_pins [get_full_name $pin] -buffer_name block_pin_buffer \
@@ -77,6 +79,8 @@ if {$route_slew_margin ne ""} {
   repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 }
 repair_timing -setup -setup_margin $setup_margin
+
+# repair hold once, at both corners, on the global routes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 buffer_bare_ports $port_buffer
 detailed_placement
