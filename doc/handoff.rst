@@ -117,9 +117,21 @@ therefore opens the obstructions over the pins again.
      - M1 to M6, less the two M6 stripes left to the top
      - M1 to M9
    * - Opening over the pins
-     - The whole row of pins, on M5, to 0.1 um past the pins' top edge
+     - The whole row of pins, on M5, to 0.1 um past the pins' top edge, with
+       the slice's own M5 metal in the row blocked again
      - A window over each pin, one spacing of its layer to each side and
        0.1 um past its inner end
+
+The slice's nets may cross the row on their way between layers. The script
+reads those shapes from the slice's ``final.def`` and blocks each one again,
+taken to its metal's edge plus 0.02 um, except a net's own metal within
+0.5 um of its pin, which a top wire of the same net may touch. In the first
+build of release 1.2, before this step, a top wire ran onto a via stack of
+``scan_out[3]`` 2.6 um from its pin, and sign-off's LVS found the short
+between ``drn_data[188]`` and ``scan_out[3]`` of ``u_slice2``. With it, 93
+shapes were blocked and the top routed with no router marker. A keep-out of
+0.05 um and an own-pin reach of one keep-out left 126 router markers at the
+pins.
 
 At the top, other nets' wires run on the tracks between the pins close to the
 edge, so the slice's way of opening a whole row would hide them. Each window
