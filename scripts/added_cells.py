@@ -21,7 +21,7 @@ HOLD = re.compile(r"^(.*/)?hold\d+$")
 # and a cell that matches none stops the script.
 KIND_RULES = [
     ("place", r"^rebuffer\d+$", r"^(BUF|INV|CKINV)", "timing-driven placement buffers"),
-    ("place", r"^(max_length|load_slew)\d+$", r"^(BUF|INV)", "slew and length repair"),
+    ("place", r"^(max_length|load_slew|wire)\d+$", r"^(BUF|INV)", "slew and length repair"),
     ("cts", r"^clkbuf_", r"^(BUF|INV|CKINV)", "clock tree buffers"),
     ("cts", r"^clock_trunk_\d+$", r"^BUF", "clock trunk"),
     ("cts", r"^clock_block_(root|west|east)$", r"^BUF", "block clock feed"),
@@ -29,10 +29,10 @@ KIND_RULES = [
     ("cts", r"^rebuffer\d+$", r"^(BUF|INV)", "setup repair buffers"),
     ("cts", r"^remap\d+$", r".", "setup repair, rebuilt logic"),
     ("route", r"^block_pin_buffer\d*$", r"^BUF", "block-pin buffers"),
-    ("route", r"^(max_length|load_slew)\d+$", r"^(BUF|INV)", "slew and load repair"),
+    ("route", r"^(max_length|load_slew|wire)\d+$", r"^(BUF|INV)", "slew and load repair"),
     ("route", r"^rebuffer\d+$", r"^(BUF|INV)", "setup repair buffers"),
     ("route", r"^remap\d+$", r".", "setup repair, rebuilt logic"),
-    ("final", r"^(max_length|load_slew)\d+$", r"^(BUF|INV)", "slew and load repair"),
+    ("final", r"^(max_length|load_slew|wire)\d+$", r"^(BUF|INV)", "slew and load repair"),
     ("final", r"^rebuffer\d+$", r"^(BUF|INV)", "setup repair buffers"),
     ("final", r"^remap\d+$", r".", "setup repair, rebuilt logic"),
     (None, r"^hold\d+$", r"^(BUF|HB)", "hold repair"),
