@@ -203,5 +203,6 @@ the RTL and of the testbench, applied to copies in ``build/eco``.
 changed slice's views,
 ``make eco-trial-rtl-bench`` runs the bench's ``regs`` test with the trial's
 expectation on the patched RTL, and ``make eco-trial-bench`` runs it on the
-ECO's netlists with the simulator of the scan runs. The trial on release 1.1
-is recorded in the ECO trial run record.
+ECO's netlists with the simulator of the scan runs. The trials on releases
+1.1 and 1.2 are recorded in the run records ECO trial on release 1.1 and ECO
+trial on release 1.2.

@@ -387,6 +387,12 @@ Records
      - ``make eco-trial`` on the release 1.1 candidate build
      - the metal-only ECO stage on both levels: revision 0x03, a STATUS
        bit and the drain's read age, judged by sign-off and the bench
+   * - ``eco_trial_12.rst``
+     - ``make eco-trial`` on the release 1.2 layouts (clean build of 26cfe57),
+       after a first run on the build of 97d5c7a
+     - the same ECO on the release 1.2 base layers with the stage unchanged:
+       the STATUS bit mapped at once into the new groups at the AHB ports,
+       judged by sign-off and the bench
    * - ``drc_draws.rst``
      - ``signoff run --only drc --seed 1`` and ``--seed 2`` on the release
        1.1 build of both levels
