@@ -737,25 +737,22 @@ sets none of these, and its groups are as before.
      - 110, none
      - 208, 10
    * - Spare cells as a share of the logic cells
-     - 2.08% of 50,157
-     - 2.83% of 70,291
+     - 2.11% of 49,416
+     - 3.13% of 63,413
    * - Largest distance from a register to a group's centre
-     - 16.1 um (9,989 registers)
-     - 17.0 um (14,885 registers)
+     - 15.8 um (9,989 registers)
+     - 17.3 um (14,885 registers)
    * - Free points beyond reach
      - 19, in the offset queue channel
      - none
 
-The slice's figures are those of its floorplan log and of ``make
-check-spares`` on its final DEF of release 1.1 (clean build of a013e03). The
-top's are those of run ``spares-top-1``, which took the top from the
-floorplan to the finish with the groups at the AHB ports, on the slice of
-release 1.1. Logic cells are the standard cells less taps and fill. The
+The figures are those of the floorplan logs and of the spare check on the
+final DEFs of release 1.2 (clean build of 26cfe57). Logic cells are the
+standard cells less taps, fill and the spares themselves. The
 pictures show the spare cells (red) over the rows (light grey), the
 registers (blue), the SRAMs (dark grey) and, at the top, the slices and the
 revision tie pairs (green). ``make spare-pictures`` draws them from the final
-DEFs. Both pictures are of release 1.1, so the top's does not show the groups
-at the AHB ports.
+DEFs. Both pictures are of release 1.2.
 
 .. image:: images/spares_slice.png
    :alt: Spare groups of the slice

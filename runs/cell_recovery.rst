@@ -590,3 +590,319 @@ What was not measured
   window. Sign-off's macro and slice power figures were not split by class.
 * The make target was not run on a build of the current checkout. It was run
   only on the release build, through the links above.
+
+Causes and fixes
+----------------
+
+Each class was traced to its cause on the release 1.1 layouts, and each fix
+was judged on trial builds of both levels at the routing stage before the
+release was built. The trial runs are listed at the end of this section. The
+release 1.2 settings are those of ``recovery-9``. The slice's final DEF of
+the release build is identical to that run's. The top's differs: the first
+release build showed that the slice's abstract left a via stack of the slice
+open to the top's wires (Hand-off, section Abstracts), and the fix changed
+the top's routing.
+
+Hold margin of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top repaired hold to 20 ps because flat timing had read a scan input
+short. The port budgets of the constraints take a reference register near the
+mean clock arrival. At the top alone the registers are the band's, while flat
+timing takes the slices' registers too, and its reference is reached earlier.
+On release 1.1 at FF the top's own reference was reached at 240.3 ps (early)
+and flat timing's at 233.0 ps. The path from ``scan_in[65]`` had 11.5 ps of
+hold slack at the top and 4.3 ps in flat timing.
+
+Only the inputs need that difference. The top now repairs every path to
+10 ps, which covers what extraction and sign-off take off the route stage's
+estimate (from 20 ps to 14.0 ps in the route stage's extracted report and
+10.3 ps at sign-off in release 1.1). The inputs keep 8 ps more, set in the
+flow alone as a lower minimum input delay. The constraints read by sign-off
+and flat timing keep the specification's minimum budget of 0 ps.
+
+Slew repair of the top's global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage's slew repair with a 20% margin put in 4,282 buffers. Its log
+names the cause: 4,872 nets "into or over blocks that need sharper edges".
+Besides the limits of the libraries, the router's repair also buffers nets
+that switching neighbours could disturb, among them the inputs of the slices
+and every wire over them. No limit of the design asks for that, and sign-off
+has no such check. With the margin removed and no slew repair
+(``recovery-3``), the setup repair's last pass over the whole top put
+7,532 buffers on the same nets. With slew repaired to the limits themselves
+(``recovery-8``), 7,167 buffers went into 6,427 nets, for 11 slew
+violations. With the noise cures turned off (``recovery-9``), slew repair
+put in 75 buffers, the setup repair none, and extraction found no slew, load
+or fanout violation.
+
+The three pins that sign-off had failed are the other half of the cause. With
+no slew repair on the global routes (``recovery-1``) extraction read them at
+342.2 ps (``rebuffer2028/A``), 324.5 ps (``u_slice2/drn_data[58]``) and
+321.3 ps (``rebuffer1564/A``), against 320 ps. Each is a drain output of a
+slice, driven inside the slice by an INVx1 that the slice had sized for the
+kit's output load of 4 fF, and routed about 86 um across the channel to the
+band, 23 to 24 fF. Of the slices' 1,160 output pins at the top, 196 drive more
+than 10 fF and 25 more than 20 fF, up to 28.9 fF. The slice's constraints now
+load every output with 30 fF, so the slice sizes these drivers itself. The
+global routes' estimate of such nets is a few percent under extraction, which
+a driver sized for the real load absorbs.
+
+Second hold repair
+~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the route stage added 961 hold buffers in the slice and 657 at
+the top after the tree stage had repaired both corners. The slice's 961 reach
+963 distinct endpoints, about one buffer an endpoint. They are endpoints that
+the tree stage had padded to exactly the margin on the placement's estimate,
+and that lost a few picoseconds on the global routes and after the setup
+repair's sizing. Repairing on global routes in both stages (``recovery-4``)
+still left 930 for the route stage, so the estimate alone is not the cause.
+Hold is now repaired once, after setup, on the global routes of the route
+stage. The tree stage keeps only the hold fixes of its setup repair (84 in
+the slice, 6 at the top in ``recovery-9``).
+
+In the slice, the margin of 10 ps had been kept for flat timing. With a
+margin of 5 ps the slice's worst hold after extraction was 6.4 ps, and flat
+timing read the same path at 6.4 ps, so 5 ps is kept.
+
+The slice's new layout exposed a known weak spot. In ``recovery-2`` to
+``recovery-6`` the router left one to three read data nets of the offset
+queue SRAMs in the north M6 stripe after every pass. Their pins lie at
+98.2 um, inside the stripe that began at 98.0 um. The stripe now begins at
+99.0 um (the floorplan document's Layers and M6 stripes), and no run since
+has left a marker.
+
+SRAM inputs
+~~~~~~~~~~~
+
+Each SRAM input needs 50 ps of hold at every corner. Two attempts to meet it
+other than by buffers were tried and not taken:
+
+* A lead of 60 ps for the SRAM clock pins, built by the tree builder as
+  skew (``sram-lead-1``, on release 1.1's slice). The paths into the SRAM
+  inputs had at least 324 ps of setup slack at SS, so the lead was free for
+  setup. The tree stage then needed 1,606 hold buffers, against 2,132. The
+  SRAM branches could not start earlier, so the tree delayed every register
+  instead: the registers' mean latency at SS rose from 249.6 to 367.9 ps and
+  the tree from 724 to 973 buffers. Clock buffers switch every cycle, and the
+  clock tree already draws most of the added cells' power.
+* The kit's delay cells (HB1 to HB4) allowed in hold repair
+  (``sram-delay-1``). Repair chose the smallest, HB1 and HB2, and needed
+  2,510 cells against 2,051 buffers.
+
+The SRAM class fell from 465 to 338 buffers in the slice and from 95 to 69 at
+the top with the other fixes. It stays listed.
+
+Other attempts
+~~~~~~~~~~~~~~
+
+The timing-driven placement's buffers are the largest class left (4,105 at
+the top and 1,930 in the slice in ``recovery-9``). Turning off the noise
+cures in placement and in the tree stage too (``recovery-10``) gave the top
+10,861 added cells against 10,370. A timing-driven placement that keeps no
+netlist change (``recovery-11``) moved the buffers into the placement's slew
+and length repair and the tree stage's setup repair: the top ended with
+10,487, the slice with 5,393 but with hold at -0.52 ps. Neither was taken.
+
+Trial runs
+~~~~~~~~~~
+
+Every run below starts from the release 1.1 layouts or from the run before
+it, with the route stage at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``recovery-1``
+     - top: no slew repair on the global routes
+     - 3 slew violations at extraction, all on slice drain outputs
+   * - ``recovery-2``
+     - slice: hold repaired once, on the global routes, to 10 ps
+     - 2,761 hold buffers (3,093); 1 router marker
+   * - ``recovery-3``
+     - both: slice outputs at 30 fF; hold once, 5 ps (slice), 10 + 8 ps (top);
+       top without slew repair
+     - hold buffers 2,195 (slice) and 2,817 (top); 7,532 buffers from the top's
+       setup repair; 2 router markers in the slice
+   * - ``recovery-4``
+     - slice: the tree stage repairs hold on global routes too
+     - 2,168 + 930 hold buffers; 3 router markers
+   * - ``recovery-5``
+     - slice: hold repaired in both stages to 5 ps
+     - 2,871 hold buffers; 3 router markers
+   * - ``recovery-6``
+     - both: the route stage's setup repair confined to failing paths
+     - no setup buffers; 23 slew violations at the top at extraction; 2 router
+       markers in the slice
+   * - ``recovery-7``
+     - slice: north M6 stripe from 99.0 um
+     - no router marker
+   * - ``recovery-8``
+     - top: slew repaired to the limits, new spare groups
+     - 7,167 slew buffers for 11 violations
+   * - ``recovery-9``
+     - top: noise cures off on the global routes
+     - 75 slew buffers, none from setup repair; no violation at extraction;
+       sign-off slack and electrical pass at both levels
+   * - ``recovery-10``
+     - top: noise cures off in placement and the tree stage too
+     - 10,861 added cells at the top; not taken
+   * - ``recovery-11``
+     - both: timing-driven placement keeps no netlist change
+     - top 10,487, slice 5,393 added cells, slice hold -0.52 ps; not taken
+   * - ``sram-lead-1``
+     - slice (1.1): SRAM clock pins led by 60 ps
+     - 1,606 tree-stage hold buffers (2,132); 973 clock buffers (724); not
+       taken
+   * - ``sram-delay-1``
+     - slice: delay cells in hold repair
+     - 2,510 hold cells (2,051); not taken
+
+The quick sign-off of ``recovery-9`` (``--only slack,electrical``) passed at
+both levels: slice setup +10.1 ps and hold +6.3 ps, top +76.4 ps and
++8.3 ps. Flat timing gave +56.5 ps setup at SS and +6.4 ps hold at FF in both
+modes, against +39.1 ps and +4.3 ps in release 1.1. The slice's setup slack
+fell from +37.7 ps, because hold is now repaired after the last setup repair
+and the hold buffers of the inputs lie on paths whose budget is 75% of the
+period.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+The figures below come from ``make added-cells`` on the release 1.2 build
+(clean build of 26cfe57, with the power tables of its whole sign-off runs)
+and on the release 1.1 build, counted the same way. Release 1.2 also carries
+105 more spare cells at the top (five new groups), which no row below counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slice 1.1
+     - Slice 1.2
+     - Top 1.1
+     - Top 1.2
+   * - Clock tree (tree, trunk, feed and balance buffers)
+     - 724
+     - 676
+     - 1,295
+     - 1,167
+   * - Timing-driven placement buffers
+     - 1,803
+     - 1,930
+     - 4,502
+     - 4,320
+   * - Slew and length repair of the placement
+     - 156
+     - 215
+     - 422
+     - 290
+   * - Setup repair, buffers and rebuilt logic
+     - 682
+     - 477
+     - 552
+     - 784
+   * - Port and block-pin buffers
+     - 228
+     - 226
+     - 266
+     - 272
+   * - Slew and load repair on the global routes
+     - 0
+     - 0
+     - 4,253
+     - 64
+   * - Hold buffers, tree stage and route stage
+     - 2,132 and 961
+     - 84 and 2,051
+     - 5,806 and 657
+     - 10 and 3,725
+   * - Tie clones
+     - 129
+     - 129
+     - 22
+     - 20
+   * - All added cells
+     - 6,815
+     - 5,788 (-15.1%)
+     - 17,775
+     - 10,652 (-40.1%)
+   * - Area of the added cells (um2)
+     - 696.2
+     - 595.6
+     - 1,622.8
+     - 1,086.6
+   * - Power of the added cells over the peak window (mW)
+     - 5.366
+     - 5.302
+     - 6.798
+     - 6.347
+   * - Of which the clock tree (mW)
+     - 4.362
+     - 4.353
+     - 6.348
+     - 5.998
+
+.. list-table:: Hold buffers by endpoint class
+   :header-rows: 1
+
+   * - Class
+     - Slice 1.1
+     - Slice 1.2
+     - Top 1.1
+     - Top 1.2
+   * - SRAM inputs
+     - 465
+     - 338
+     - 95
+     - 49
+   * - Scan inputs
+     - 31
+     - 42
+     - 20
+     - 54
+   * - Input ports
+     - 502
+     - 544
+     - 553
+     - 694
+   * - Scan paths
+     - 1,244
+     - 762
+     - 5,201
+     - 2,282
+   * - Register to register
+     - 851
+     - 449
+     - 594
+     - 656
+
+Each level's sign-off power over the peak window fell a little: the slice
+from 54.24 to 54.16 mW, the top's own cells from 26.563 to 26.208 mW of its
+table. Hold buffers draw little power, since they sit mostly on scan paths
+and inputs that do not switch in the peak window. Most of the added cells'
+power is the clock tree's, which the release changes only by the tree's own
+run.
+
+The aims were not met. By this count the top's added cells were to fall to
+8,888 at most (half of 17,775) and came to 10,652. The slice's were to fall
+to 4,543 (two thirds of 6,815) and came to 5,788. The slice's utilization
+went from 54.2% to 53.9%, against the specification's 52%. The classes that
+remain are these:
+
+* The timing-driven placement's buffers (1,930 and 4,320). The two attempts
+  of ``recovery-10`` and ``recovery-11`` moved them into other classes or
+  cost hold, and a third was not made.
+* The inputs' hold buffers (544 and 694). The inputs' minimum budget of 0 ps
+  is taken against a reference register near the mean clock arrival, and the
+  registers behind the inputs are reached later by the tree's spread and the
+  derates. The top's inputs keep 8 ps more for flat timing.
+* The scan paths' hold buffers (762 and 2,282). A scan flop's output drives
+  the next flop's scan input with no logic between, so the clock skew between
+  neighbours in a chain must be covered by buffers.
+* The SRAM inputs' hold buffers (338 and 49), after the two attempts above.
