@@ -380,9 +380,10 @@ Records
        in the working build folder
    * - ``release.rst``
      - ``make signoff`` and ``make release`` from clean checkouts of
-       82f77f0 (1.0) and a013e03 (1.1), and the runs between them
-     - releases 1.0 and 1.1: both levels built from the RTL and signed off,
-       the release runs, the own checks and the hand-off
+       82f77f0 (1.0), a013e03 (1.1) and 26cfe57 (1.2), and the runs between
+       them
+     - releases 1.0, 1.1 and 1.2: both levels built from the RTL and signed
+       off, the release runs, the own checks and the hand-off
    * - ``eco_trial.rst``
      - ``make eco-trial`` on the release 1.1 candidate build
      - the metal-only ECO stage on both levels: revision 0x03, a STATUS
@@ -402,3 +403,10 @@ Records
      - ``spares-top-1``, the top from the floorplan on the release 1.1 slice
      - five spare groups at the AHB ports with ``fabric_dff`` flops on
        ``fabric_clk``, and three-digit group numbers at the top
+   * - ``cell_recovery.rst``
+     - ``make added-cells`` on the release 1.1 and 1.2 builds, and the trial
+       runs ``recovery-1`` to ``recovery-11``, ``sram-lead-1`` and
+       ``sram-delay-1``
+     - the cells added after synthesis by stage, kind and hold endpoint
+       class, with area and power, their causes and fixes, and release 1.2
+       against 1.1
