@@ -663,3 +663,271 @@ These two are open:
   and a moved spare). None of them is listed as a ``[[fault]]``, so
   sign-off's ``faults`` check plants and judges nothing at either level. The
   general faults need no entry, since sign-off was tried on them itself.
+
+Release 1.2
+===========
+
+Release 1.2 recovers the repair buffers of release 1.1 at their causes and
+changes no function (the cell recovery record). Hold is repaired once, on the
+global routes, to 5 ps in the slice and 10 ps at the top, with 8 ps more at
+the top's inputs alone. The router's cures of nets over the slices are turned
+off. The slice's outputs are loaded with 30 fF, its north M6 stripe starts at
+99.0 um, and its abstract blocks its own M5 metal inside the opened pin row.
+The top has five more spare groups at the AHB ports, each with two spare
+flip-flops on ``fabric_clk``. The testbench and its cases are those locked at
+a0eb2ff.
+
+It was made from a fresh clone of commit 26cfe57, with an empty ``build/``
+folder, on the 15-core, 47 GB machine of the project. The commits after it
+change documents, run records, pictures, the list of CI's steps and the
+sign-off record (``runs/signoff.csv``) only.
+
+Commands
+--------
+
+The runs were started in this order (times in UTC on 2026-12-21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Start
+     - End
+     - Result
+   * - ``make signoff THREADS=8 SIGNOFF='signoff run -j 8 --record'``
+     - 19:48:48
+     - about 20:37
+     - both levels built; the slice's whole run in SIGNOFF PASS (19:54 to
+       20:27); the top's whole run ended by the kernel's out-of-memory killer
+       (its main process at 13 GB) about ten minutes after it started, and
+       ``make`` with it
+   * - ``make release-slice THREADS=3``, once the slice's whole run had
+       ended
+     - 20:31:00
+     - 21:22:04
+     - SIGNOFF PASS, 28 checks passed, record 17 of 17 included
+   * - the rest of the ``signoff`` recipe by hand, in the same checkout and
+       build folder: ``signoff run -j 8 --record signoff/dce_top.toml --out
+       build/signoff/dce_top``, then ``make flat-timing check-targets
+       THREADS=8`` and ``make scan-sim xprop-sim peak-check THREADS=8``
+     - 20:56:29
+     - 21:51:33
+     - the top's whole run in SIGNOFF PASS (20:56 to 21:38), every own check
+       passed
+   * - ``make release-top THREADS=8``, once the top's whole run had ended
+     - 21:38:35
+     - 22:21:37
+     - SIGNOFF PASS, 30 checks passed, levels, goals and record 18 of 18
+       included
+
+The out-of-memory kill came while the slice's release run and the ECO trial's
+runs on copies of the layouts shared the machine with the top's whole run.
+The top's run was started again once the trial had ended, with the same
+command line that ``make signoff`` gives it, and the recipe's remaining
+lines followed in its order.
+
+``--record`` wrote the figures of both whole runs to ``runs/signoff.csv``,
+which is committed after the release with them. The release runs compared
+their figures with it.
+
+Layouts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells (synthesis)
+     - ``final.def`` (sha256, first 16)
+     - ``final.gds`` (sha256, first 16)
+   * - slice
+     - 43,697
+     - ``94cfbb03e59b4d63``
+     - ``512e0a64e697e4cd``
+   * - top
+     - 53,065
+     - ``b69b1a1aba88b9a2``
+     - ``c200bd670828e7bb``
+
+The GDS carries no date, so its plain sha256 is its hash without dates. The
+router's own check left no marker at either level, and sign-off's routing
+check counts no router violation. The slice's ``final.def`` is the one of
+the cell recovery record's run ``recovery-9``, and of the first build below.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - slice, whole (``-j 8 --record``)
+     - SIGNOFF PASS, 27 checks passed; record written, not compared
+     - 33 minutes
+   * - top, whole (``-j 8 --record``)
+     - SIGNOFF PASS, 29 checks passed, levels and goals included; record
+       written, not compared
+     - 42 minutes, beside the slice's release run
+   * - slice, release (``--release``, ``-j 3``)
+     - SIGNOFF PASS, 28 checks passed, record 17 of 17 included
+     - 51 minutes
+   * - top, release (``--release``, ``-j 8``)
+     - SIGNOFF PASS, 30 checks passed, levels, goals and record 18 of 18
+       included
+     - 43 minutes, beside the own checks and the hand-off
+
+The top's whole run reads::
+
+  PASS  rtl          6 of 6 items passed, 229 s
+  PASS  electrical   13 of 13 items passed, 429 s
+  PASS  slack        42 of 42 items passed, 432 s
+  PASS  lvs          7 of 7 items passed, 654 s
+  PASS  power        5 of 5 items passed, 797 s
+  PASS  ir           2 of 2 items passed, 1308 s
+  PASS  gatesim      24 of 24 items passed, 1380 s
+  PASS  routing      6 of 6 items passed, 1632 s
+  PASS  mutants      2 of 2 items passed, 2334 s
+  PASS  drc          3 of 3 items passed, 2522 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Sign-off counted ``antenna``, ``frozen``, ``rebuilt`` and ``faults`` as not
+applicable in every run, with the same notes and for the same reasons as in
+release 1.1 (section Checks that do not apply of release 1.1).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Slice setup at SS, hold at FF (ps)
+     - +37.7, +9.0
+     - +10.1, +6.3
+   * - Top setup at SS, hold at FF (ps)
+     - +74.6, +10.3
+     - +79.9, +9.3
+   * - Flat timing with four slices, setup at SS and hold at FF (ps)
+     - +39.1, +4.3, both modes
+     - +56.5, +6.4 (hold on the scan path from ``u_slice0/u_drain.out_data[11]``
+       to ``out_data[35]``), both modes
+   * - Power over the peak window (mW, estimate)
+     - slice 54.24, engine 263.52
+     - slice 54.16, engine 262.83
+   * - Static IR drop at peak power, VDD (sign-off)
+     - slice 0.437% (3.06 mV), top 1.38% (9.67 mV)
+     - slice 0.295% (2.06 mV), top 1.49% (10.40 mV)
+   * - Static IR drop at 1.25 times peak power (``make check-targets``)
+     - 2.27% at every slice instance, 1.73% top alone
+     - 2.23% at every slice instance, 1.86% top alone
+   * - Cell area (um2), slice utilization
+     - slice 8,094.2 at 54.2%, top 11,293
+     - slice 8,026.9 at 53.9%, top 10,754
+   * - Cells added after synthesis (``make added-cells``)
+     - slice 6,815, top 17,775
+     - slice 5,788, top 10,652
+   * - Logic cells (synthesis), all levels (sign-off's count)
+     - 43,634 and 53,065, 227,551
+     - 43,697 and 53,065, 227,803
+   * - Spare cells (spare check)
+     - slice 1,045 in 55 groups (2.08%), top 1,881 in 99 groups (2.67%);
+       furthest register 16.1 and 17.0 um from a group
+     - slice 1,045 in 55 groups (2.11%), top 1,986 in 104 groups (3.13%), 10
+       of them flip-flops on ``fabric_clk``; furthest register 15.8 and
+       17.3 um
+   * - Coverage, lines and branches
+     - slice 99.3%, 98.9%; top 99.0%, 98.9%
+     - the same
+   * - Mutants caught, all and control
+     - slice 26 of 30, 17 of 20; top 27 of 30, 19 of 20
+     - slice 26 of 30, 18 of 20; top 27 of 30, 19 of 20
+   * - SLVT share, channels
+     - 0.4% and 0.1%, 9.912 um
+     - 0.7% and 0.1%, 9.912 um
+   * - DRC on the sampled windows
+     - 0 violations
+     - 0 violations
+
+The slice's synthesis count rose by 63 cells, because the outputs' load of
+30 fF gives their drivers other sizes. The slice's setup slack fell, because
+hold is now repaired after the last setup repair and the hold buffers of the
+inputs lie on paths whose budget is 75% of the period.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make flat-timing``
+     - pass: setup +56.5 ps at SS, hold +6.4 ps at FF, both modes
+   * - ``make check-targets``
+     - pass: SLVT 0.7% and 0.1%, slice 53.9% of 206.1 x 128.8 um at 1.60:1,
+       channels 9.912 um, IR at 1.25 times peak power 2.23% at every slice
+       instance and 1.86% at the top, on both rails
+   * - ``make scan-sim``
+     - pass: 16 of 16 slice chains and 89 of 89 top chains, longest 625
+       flip-flops, then after the cold reset a chunk of 20 beats written
+   * - ``make xprop-sim``
+     - pass: 12 of 12 runs of the top RTL from an all-unknown start
+   * - ``make peak-check``
+     - pass: window 1,045 to 1,545 ns, 426 cycles; bank accesses 55.7% of the
+       arbiter's slots, copy steps granted in 72.4% of unit cycles
+   * - the spare check (``scripts/check_spares.py``) on the release build's
+       final DEFs
+     - pass at both levels: groups kept, fixed and in place, inputs tied, the
+       ten ``fabric_dff`` flops clocked from ``fabric_clk``
+   * - ``make added-cells`` on the release build
+     - the cell recovery record's table of release 1.2
+   * - ``make handoff handoff-timing THREADS=8`` (21:51:46 to 21:52:23)
+     - 18 files in the manifest; every port path of the top's views with
+       derates within 0.5 ps of the routed top. One is on the optimistic side:
+       ``m_axi_awvalid`` setup at SS reads 419.6 ps in the view against
+       419.1 ps routed
+
+First build from a clean checkout
+---------------------------------
+
+``make signoff THREADS=8 SIGNOFF='signoff run -j 8 --record'`` first ran on a
+fresh clone of commit 97d5c7a (2026-12-21 from 18:18 UTC). Its slice's whole
+run ended in SIGNOFF PASS, with the slice's layout of the release. The top's
+whole run failed LVS::
+
+  FAIL  lvs          6 of 7 items passed, 1095 s
+        fail shorts: 1 shorts: _015634_ to net2166
+
+The two nets are ``drn_data[188]`` and ``scan_out[3]`` of ``u_slice2``. The
+slice's ``scan_out[3]`` net runs on M6 from its pin and drops to M4 through an
+M5 via stack 2.6 um away, 0.05 to 0.22 um inside the slice's port edge. The
+slice's abstract opens the whole row of pins on M5 to 0.184 um, on the
+assumption that the slice has no metal there but the pins, and the top's
+router ran ``drn_data[188]`` over that via stack. The top's own routing check
+reads the slice as its abstract, so only the LVS of the merged GDS saw it.
+The abstract now blocks the slice's own M5 metal in the row again (the
+Hand-off document, section Abstracts). A build of the top with the new
+abstract on the layouts of 97d5c7a passed sign-off's lvs, routing, slack and
+electrical checks (setup +79.9 ps, hold +9.3 ps), and the runs above then
+started again from a clean clone of 26cfe57. The first build's runs were
+stopped.
+
+Not run or not judged
+---------------------
+
+- DRC ran on sampled windows only: 55 of the slice's 273 and 310 of the
+  top's 1,548 in the sign-off runs. No review draws were made on this
+  release.
+- Power and IR use the specification's SRAM power figures, and the macros
+  have typical-only timing views: those figures are estimates.
+- The mutants' equivalence proofs run under a time budget: the slice's
+  control score was 17 of 20 in release 1.1 and 18 of 20 here.
+- The ECO trial (``runs/eco_trial_12.rst``) ran on copies of this release's
+  layouts; it is not part of the release.

@@ -10,71 +10,79 @@ corner, with 46 SRAM macros.
 
 ![Routed top level: four slices around the band](doc/images/dce_top_routed.png)
 
-The picture is the routed top level of release 1.1 (the clean build of
-`a013e03`), with the slices drawn as their abstracts, made by `make pictures
+The picture is the routed top level of release 1.2 (the clean build of
+`26cfe57`), with the slices drawn as their abstracts, made by `make pictures
 readme-picture`.
 
 ## State
 
-Release 1.1 is signed off: `make signoff` and `make release` from a clean
-checkout of `a013e03` with an empty build folder ended with both levels in
+Release 1.2 is signed off: `make signoff` and `make release` from a clean
+checkout of `26cfe57` with an empty build folder ended with both levels in
 SIGNOFF PASS in their whole runs (with `--record`) and their release runs,
-and every own check passed ([runs/release.rst](runs/release.rst)). The
-releases are listed below with the commits that they were built from; the
-table of targets comes from release 1.1.
+and every own check passed ([runs/release.rst](runs/release.rst)). The top's
+whole run was started again by hand after the kernel's out-of-memory killer
+ended its first start, as the release record says. The releases are listed
+below with the commits that they were built from; the table of targets comes
+from release 1.2.
 
 | Release | Built from | Recorded in | What changed | Sign-off |
 |---|---|---|---|---|
 | 1.0 | `82f77f0`, clean checkout, empty build folder | `6a1bbe4`, [runs/release.rst](runs/release.rst) | First release of both levels | slice: whole and release runs SIGNOFF PASS (28 checks); top: whole and release runs SIGNOFF PASS (30 checks) |
 | 1.1 | `a013e03`, clean checkout, empty build folder | `16a105a`, [runs/release.rst](runs/release.rst), [runs/drc_draws.rst](runs/drc_draws.rst) | Spare cell groups at both levels, the ID revision (0x02) from tie-cell pairs, abutted back-to-back banks in the slice, a full RTL proof at the top, GDS with fixed dates, slew repair on the top's global routes, and the metal-only ECO stage | slice: whole run SIGNOFF PASS (27 checks, record written), release run SIGNOFF PASS (28 checks); top: whole run SIGNOFF PASS (29 checks, record written), release run SIGNOFF PASS (30 checks) |
+| 1.2 | `26cfe57`, clean checkout, empty build folder | [runs/release.rst](runs/release.rst), [runs/cell_recovery.rst](runs/cell_recovery.rst) | Repair buffers recovered at their causes (10,652 added cells at the top against 17,775, 5,788 in the slice against 6,815), five spare groups with `fabric_clk` flip-flops at the AHB ports, the slice's outputs loaded as the top loads them, its north M6 stripe at 99.0 um, and its abstract's pin row closed over its own metal; GDS sha256 slice `512e0a64e697e4cd`, top `c200bd670828e7bb` | slice: whole run SIGNOFF PASS (27 checks, record written), release run SIGNOFF PASS (28 checks); top: whole run SIGNOFF PASS (29 checks, record written), release run SIGNOFF PASS (30 checks) |
 
 Sign-off counted `antenna`, `frozen`, `rebuilt` and `faults` as not applicable
-at both levels in release 1.1 (clean build of `a013e03`: whole runs and release
-runs). The kit has no antenna rules or diode, so the route stage's antenna
+at both levels in releases 1.1 and 1.2 (clean builds of `a013e03` and
+`26cfe57`: whole runs and release runs). The kit has no antenna rules or diode, so the route stage's antenna
 checks find nothing and no antenna ratio was judged. `frozen` serves the
 metal-only ECO alone. Naming files under `[[rebuilt]]` and project faults under
 `[[fault]]` is open ([runs/release.rst](runs/release.rst)).
 
-Release 1.1 gives both levels what a metal-only late fix needs: 55 spare
-groups in the slice and 99 in the top's band and the channel between its
-slices, every register within 17.0 um of one, and the ID register's revision
-byte built from tie-cell pairs. The
-metal-only ECO stage (`make eco-slice`, `make eco-top`,
-[doc/eco.rst](doc/eco.rst)) was tried on the 1.1 layouts before the release
-and passed sign-off's frozen-layout check with the base layers kept
-([runs/eco_trial.rst](runs/eco_trial.rst)). The router's own check leaves no
-marker at either level, and the top's rtl check is a full proof. Two further
-DRC draws of each level on the release build were clean: with the whole
-runs, 118 of the slice's 273 windows and 517 of the top's 1,548 were checked
-([runs/drc_draws.rst](runs/drc_draws.rst)). `signoff/pending` is empty. RTL
-freeze is declared, with the changes made after it listed in the
-specification.
+Release 1.2 changes no function. It takes out the repair buffers that the
+layouts did not need, each class at its cause
+([runs/cell_recovery.rst](runs/cell_recovery.rst)): hold is repaired once, on
+the global routes, to 5 ps in the slice and 10 ps at the top, with 8 ps more
+at the top's inputs alone, and the router's cures of nets over the slices,
+which no limit asks for, are turned off (tools/). The top carries 10,652
+added cells against 17,775 and the slice 5,788 against 6,815, short of the
+aims of half and two thirds. Every target still holds at both levels.
+Both levels keep what a metal-only late fix needs: 55 spare groups in the
+slice and 104 at the top, five of them at the AHB ports with two spare
+flip-flops on `fabric_clk` each, every register within 17.3 um of a group,
+and the ID register's revision byte built from tie-cell pairs. The ECO trial
+ran again on the 1.2 layouts: the STATUS-bit patch now maps at once onto the
+new groups, 6.4 to 10.9 um from the gate it replaces, and sign-off's frozen,
+equiv, slack and routing checks and the bench pass at both levels
+([runs/eco_trial_12.rst](runs/eco_trial_12.rst)); it is not released. The
+router's own check leaves no marker at either level, and the top's rtl
+check is a full proof. `signoff/pending` is empty. RTL freeze is declared,
+with the changes made after it listed in the specification.
 
-The figures below come from release 1.1 (commit `a013e03`), recorded in
+The figures below come from release 1.2 (commit `26cfe57`), recorded in
 [runs/release.rst](runs/release.rst); the closure of both levels is in
 [runs/closure.rst](runs/closure.rst). What sign-off leaves out or estimates
 is under Open items.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | 1,176 ps with 5% OCV | sign-off: slice setup +37.7 ps, hold +9.0 ps; top setup +74.6 ps, hold +10.3 ps | release 1.1: sign-off of both levels |
-| Flat timing, top with four slices | no negative slack | setup +39.1 ps at SS, hold +4.3 ps at FF, both modes | release 1.1: `make flat-timing` |
-| Sustained throughput | at least 10 bytes per cycle | 10.56 bytes per cycle (`output_bytes_per_kcycle` 10,558) | release 1.1: sign-off bench, `test=sustained` |
-| Peak window | every copy unit copies a long match and every decoder emits literals | 426 cycles (1,045 to 1,545 ns), 12 of 12 copy units and 4 of 4 decoders in every cycle, banks at 55.7% of the arbiter's maximum | release 1.1: `make peak-check` |
-| Static IR drop at 1.25 x peak power | 3% per rail, slice and top added | at most 2.27% at every slice instance (slice 3.06 mV and top 9.67 mV at peak), top alone 1.73% | release 1.1: sign-off of both levels, `make check-targets` |
-| Power over the peak window (estimate: SRAM figures of the specification) | sized at RTL freeze from the chip current model | slice 54.24 mW, engine 263.5 mW (each slice at 54.24 mW); the model gave 49.93 and 238.70 mW | release 1.1: sign-off power; run `power-2` of the current model |
-| Slice utilization and aspect | about 52% at 1.6:1 (49% to 55%) | 54.2% of a 206.1 x 128.8 um core, 1.60:1 | release 1.1: `make check-targets` |
-| Channels between slices | at most 10 um | 9.912 um | release 1.1: `make check-targets` |
-| Top die area | at most 155,600 um2 | 151,674 um2 (425.25 x 356.67 um) | release 1.1: sign-off goals |
-| SLVT share | at most 28% per level | slice 0.4%, top 0.1% of the final cells | release 1.1: `make check-targets` |
-| Scan chains | at most 700 flip-flops | 64 slice chains of 624 or 625, 24 top core chains of 611 or 612, the fabric chain of 140; spare flip-flops left out | release 1.1: placement log, `make scan-sim` |
-| Cells | slice about 44,000 planned (ceiling 48,000, size check 72,000), top about 53,000 (ceiling 106,000, size check 159,000) | slice 43,634, top 53,065 logic cells; 227,551 in all by sign-off's count | release 1.1: synthesis, sign-off levels |
-| Spare cells | about 1% of each level's logic cells, a group within about 20 um of every register | slice 1,045 in 55 groups (2.08%), top 1,881 in 99 groups (2.67%); furthest register 16.1 and 17.0 um from a group | release 1.1 layouts: `make check-spares` |
-| Mutants caught by the design's own bench | 26 of 30, 14 of 20 in control | slice 26 and 17, top 27 and 19 | release 1.1: sign-off mutants |
-| Coverage | 90% of lines and branches | slice 99.3% and 98.9%, top 99.0% and 98.9% | release 1.1: sign-off coverage |
-| Scan shift on the final netlist | every chain | all 16 slice chains; all 89 top chains, then a chunk after the cold reset | release 1.1: `make scan-sim` |
-| No unknown control output after reset | none | none in the twelve bench runs from an all-unknown start | release 1.1: `make xprop-sim` |
-| BIST through the TAP on the final netlist | pass | passes on the slice's and the top's final netlists, from three random starts and all ones | release 1.1: sign-off gate-level simulation |
+| Core clock at SS, routed and extracted | 1,176 ps with 5% OCV | sign-off: slice setup +10.1 ps, hold +6.3 ps; top setup +79.9 ps, hold +9.3 ps | release 1.2: sign-off of both levels |
+| Flat timing, top with four slices | no negative slack | setup +56.5 ps at SS, hold +6.4 ps at FF, both modes | release 1.2: `make flat-timing` |
+| Sustained throughput | at least 10 bytes per cycle | 10.56 bytes per cycle (`output_bytes_per_kcycle` 10,558) | release 1.2: sign-off bench, `test=sustained` |
+| Peak window | every copy unit copies a long match and every decoder emits literals | 426 cycles (1,045 to 1,545 ns), 12 of 12 copy units and 4 of 4 decoders in every cycle, banks at 55.7% of the arbiter's maximum | release 1.2: `make peak-check` |
+| Static IR drop at 1.25 x peak power | 3% per rail, slice and top added | at most 2.23% at every slice instance (slice 2.06 mV and top 10.40 mV at peak), top alone 1.86% | release 1.2: sign-off of both levels, `make check-targets` |
+| Power over the peak window (estimate: SRAM figures of the specification) | sized at RTL freeze from the chip current model | slice 54.16 mW, engine 262.8 mW (each slice at 54.16 mW); the model gave 49.93 and 238.70 mW | release 1.2: sign-off power; run `power-2` of the current model |
+| Slice utilization and aspect | about 52% at 1.6:1 (49% to 55%) | 53.9% of a 206.1 x 128.8 um core, 1.60:1 | release 1.2: `make check-targets` |
+| Channels between slices | at most 10 um | 9.912 um | release 1.2: `make check-targets` |
+| Top die area | at most 155,600 um2 | 151,674 um2 (425.25 x 356.67 um) | release 1.2: sign-off goals |
+| SLVT share | at most 28% per level | slice 0.7%, top 0.1% of the final cells | release 1.2: `make check-targets` |
+| Scan chains | at most 700 flip-flops | 64 slice chains of 624 or 625, 24 top core chains of 611 or 612, the fabric chain of 140; spare flip-flops left out | release 1.2: placement log, `make scan-sim` |
+| Cells | slice about 44,000 planned (ceiling 48,000, size check 72,000), top about 53,000 (ceiling 106,000, size check 159,000) | slice 43,697, top 53,065 logic cells; 227,803 in all by sign-off's count | release 1.2: synthesis, sign-off levels |
+| Spare cells | about 1% of each level's logic cells, a group within about 20 um of every register | slice 1,045 in 55 groups (2.11%), top 1,986 in 104 groups (3.13%), 10 of them flip-flops on `fabric_clk`; furthest register 15.8 and 17.3 um from a group | release 1.2 layouts: spare check |
+| Mutants caught by the design's own bench | 26 of 30, 14 of 20 in control | slice 26 and 18, top 27 and 19 | release 1.2: sign-off mutants |
+| Coverage | 90% of lines and branches | slice 99.3% and 98.9%, top 99.0% and 98.9% | release 1.2: sign-off coverage |
+| Scan shift on the final netlist | every chain | all 16 slice chains; all 89 top chains, then a chunk after the cold reset | release 1.2: `make scan-sim` |
+| No unknown control output after reset | none | none in the twelve bench runs from an all-unknown start | release 1.2: `make xprop-sim` |
+| BIST through the TAP on the final netlist | pass | passes on the slice's and the top's final netlists, from three random starts and all ones | release 1.2: sign-off gate-level simulation |
 
 ## Use
 
@@ -129,28 +137,40 @@ Nothing is open in `signoff/pending`. These are what the sign-off runs and
 the own checks leave out, estimate or list:
 
 - DRC ran on sampled windows: sign-off samples 55 of the slice's 273 and 310
-  of the top's 1,548; with two review draws of each level on the release
-  1.1 build, 118 and 517 were checked at least once, listed with a map in
-  [runs/drc_draws.rst](runs/drc_draws.rst). The other windows were not run;
-  at the top, 881 of them lie over the slices and 139 in the band.
+  of the top's 1,548 in each run. The two review draws of each level, which
+  raised that to 118 and 517 on the release 1.1 build
+  ([runs/drc_draws.rst](runs/drc_draws.rst)), were not repeated on release
+  1.2. The other windows were not run.
 - The SRAM power figures are the specification's estimates, and the macros
   have typical-only timing views, so the power, IR and macro timing figures
   are estimates ([doc/power_grid.rst](doc/power_grid.rst)).
-- Flat timing's worst hold is +4.3 ps at FF, from the top's `scan_in[65]`
-  to `u_stream.low_half[0]`, a scan input path of the band.
-- The spare groups are thin at the AHB read path: the ECO trial used ten
-  cells of the only two groups within reach, so a second fix there would find
-  them nearly empty ([doc/floorplan.rst](doc/floorplan.rst)). The ECO stage
-  does not use the spare flip-flops, so a fix that adds a register stops it
+- Flat timing's worst hold is +6.4 ps at FF, on a scan path inside
+  `u_slice0` (`u_drain.out_data[11]` to `out_data[35]`), and the slice's own
+  setup slack is +10.1 ps, against +37.7 ps in release 1.1, because hold is
+  now repaired after the last setup repair. A late fix on the slice's worst
+  paths would have little room.
+- The cell recovery's aims were not met: the top carries 10,652 added cells
+  (aim 8,888, half of 1.1's 17,775) and the slice 5,788 (aim 4,543), and the
+  slice's utilization is 53.9% against the specification's 52%. What is
+  left is the timing-driven placement's buffers, the hold buffers of the
+  inputs and of the scan paths, and those of the SRAM inputs, after the
+  attempts listed in [runs/cell_recovery.rst](runs/cell_recovery.rst). Power
+  fell by 0.08 mW in the slice and 0.7 mW in the engine, since most of the
+  added cells' power is the clock tree's.
+- The ECO stage does not use the spare flip-flops, those on `fabric_clk`
+  included, so a fix that adds a register stops it
   ([doc/eco.rst](doc/eco.rst)).
+- Sign-off's `rebuilt` and `faults` checks do not apply, because no view is
+  named under `[[rebuilt]]` and no project fault under `[[fault]]`
+  ([runs/release.rst](runs/release.rst)).
 - The decoder unit bench lists two cases whose per-chunk overhead exceeds
   the bench's 100 cycles, and the slice unit bench one case whose copies end
   late when every tile is busy. Their causes are traced to the specified
   behaviour ([doc/test.rst](doc/test.rst)).
 - The mutants' equivalence proofs run under a time budget, so a score can
   move between runs of the same files: the slice's control score was 17 of
-  20 in the closure run, 18 of 20 in release 1.0 and 17 of 20 in the 1.1
-  runs ([runs/release.rst](runs/release.rst)).
+  20 in the closure run, 18 of 20 in release 1.0, 17 of 20 in the 1.1 runs
+  and 18 of 20 in the 1.2 runs ([runs/release.rst](runs/release.rst)).
 - The `fill_queues` run catches a fill packer mutant through one stream end
   that a change of decoder or slice timing can move; the mutant is then to
   be applied again by hand ([tb/README.rst](tb/README.rst)).
