@@ -29,7 +29,7 @@ from release 1.2.
 |---|---|---|---|---|
 | 1.0 | `82f77f0`, clean checkout, empty build folder | `6a1bbe4`, [runs/release.rst](runs/release.rst) | First release of both levels | slice: whole and release runs SIGNOFF PASS (28 checks); top: whole and release runs SIGNOFF PASS (30 checks) |
 | 1.1 | `a013e03`, clean checkout, empty build folder | `16a105a`, [runs/release.rst](runs/release.rst), [runs/drc_draws.rst](runs/drc_draws.rst) | Spare cell groups at both levels, the ID revision (0x02) from tie-cell pairs, abutted back-to-back banks in the slice, a full RTL proof at the top, GDS with fixed dates, slew repair on the top's global routes, and the metal-only ECO stage | slice: whole run SIGNOFF PASS (27 checks, record written), release run SIGNOFF PASS (28 checks); top: whole run SIGNOFF PASS (29 checks, record written), release run SIGNOFF PASS (30 checks) |
-| 1.2 | `26cfe57`, clean checkout, empty build folder | [runs/release.rst](runs/release.rst), [runs/cell_recovery.rst](runs/cell_recovery.rst) | Repair buffers recovered at their causes (10,652 added cells at the top against 17,775, 5,788 in the slice against 6,815), five spare groups with `fabric_clk` flip-flops at the AHB ports, the slice's outputs loaded as the top loads them, its north M6 stripe at 99.0 um, and its abstract's pin row closed over its own metal; GDS sha256 slice `512e0a64e697e4cd`, top `c200bd670828e7bb` | slice: whole run SIGNOFF PASS (27 checks, record written), release run SIGNOFF PASS (28 checks); top: whole run SIGNOFF PASS (29 checks, record written), release run SIGNOFF PASS (30 checks) |
+| 1.2 | `26cfe57`, clean checkout, empty build folder | `2ea4d96`, [runs/release.rst](runs/release.rst), [runs/cell_recovery.rst](runs/cell_recovery.rst) | Repair buffers recovered at their causes (10,652 added cells at the top against 17,775, 5,788 in the slice against 6,815), five spare groups with `fabric_clk` flip-flops at the AHB ports, the slice's outputs loaded as the top loads them, its north M6 stripe at 99.0 um, and its abstract's pin row closed over its own metal; GDS sha256 slice `512e0a64e697e4cd`, top `c200bd670828e7bb` | slice: whole run SIGNOFF PASS (27 checks, record written), release run SIGNOFF PASS (28 checks); top: whole run SIGNOFF PASS (29 checks, record written), release run SIGNOFF PASS (30 checks) |
 
 Sign-off counted `antenna`, `frozen`, `rebuilt` and `faults` as not applicable
 at both levels in releases 1.1 and 1.2 (clean builds of `a013e03` and
