@@ -677,8 +677,8 @@ has left a marker.
 SRAM inputs
 ~~~~~~~~~~~
 
-Each SRAM input needs 50 ps of hold at every corner. Two attempts to meet it
-other than by buffers were tried and not taken:
+Each SRAM input needs 50 ps of hold at every corner. Three attempts to meet
+it other than by buffers were tried and not taken:
 
 * A lead of 60 ps for the SRAM clock pins, built by the tree builder as
   skew (``sram-lead-1``, on release 1.1's slice). The paths into the SRAM
@@ -691,9 +691,14 @@ other than by buffers were tried and not taken:
 * The kit's delay cells (HB1 to HB4) allowed in hold repair
   (``sram-delay-1``). Repair chose the smallest, HB1 and HB2, and needed
   2,510 cells against 2,051 buffers.
+* A lead of 25 ps on the release 1.2 settings (``sram-lead-2``, after the
+  release). The hold buffers fell to 1,254 against 2,135, but the tree grew
+  from 676 to 1,033 buffers, the registers' mean latency at SS rose from
+  234.8 to 290.8 ps, and hold missed by 2.2 ps at FF after extraction.
 
-The SRAM class fell from 465 to 338 buffers in the slice and from 95 to 69 at
-the top with the other fixes. It stays listed.
+The SRAM class fell from 465 to 338 buffers in the slice and from 95 to 49 at
+the top with the other fixes. It stays listed: a lead for the SRAMs is paid
+for by a later clock at every register, in clock power and in hold.
 
 Other attempts
 ~~~~~~~~~~~~~~
@@ -762,6 +767,10 @@ it, with the route stage at 4 threads.
    * - ``sram-delay-1``
      - slice: delay cells in hold repair
      - 2,510 hold cells (2,051); not taken
+   * - ``sram-lead-2``
+     - slice (1.2 settings): SRAM clock pins led by 25 ps
+     - 1,254 hold buffers (2,135); 1,033 clock buffers (676); hold -2.2 ps at
+       FF; not taken
 
 The quick sign-off of ``recovery-9`` (``--only slack,electrical``) passed at
 both levels: slice setup +10.1 ps and hold +6.3 ps, top +76.4 ps and
@@ -905,4 +914,4 @@ remain are these:
 * The scan paths' hold buffers (762 and 2,282). A scan flop's output drives
   the next flop's scan input with no logic between, so the clock skew between
   neighbours in a chain must be covered by buffers.
-* The SRAM inputs' hold buffers (338 and 49), after the two attempts above.
+* The SRAM inputs' hold buffers (338 and 49), after the three attempts above.
