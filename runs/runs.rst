@@ -405,8 +405,8 @@ Records
        ``fabric_clk``, and three-digit group numbers at the top
    * - ``cell_recovery.rst``
      - ``make added-cells`` on the release 1.1 and 1.2 builds, and the trial
-       runs ``recovery-1`` to ``recovery-11``, ``sram-lead-1`` and
-       ``sram-delay-1``
+       runs ``recovery-1`` to ``recovery-11``, ``sram-lead-1``,
+       ``sram-lead-2`` and ``sram-delay-1``
      - the cells added after synthesis by stage, kind and hold endpoint
        class, with area and power, their causes and fixes, and release 1.2
        against 1.1
