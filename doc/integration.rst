@@ -240,7 +240,8 @@ divided or generated inside.
      - 60, 8
      - TAP
 
-The uncertainty is what the constraints keep for the jitter of your sources.
+The clocks may run slower than these periods. The uncertainty is what the
+constraints keep for the jitter of your sources.
 In scan shift, ``core_clk`` and ``fabric_clk`` both carry the 100 MHz shift
 clock.
 
@@ -266,12 +267,14 @@ Resets
      - Use
    * - ``core_por_n``
      - ``core_clk``
-     - any time, at least four ``core_clk`` cycles
+     - any time, at least four ``core_clk`` cycles and two ``fabric_clk``
+       cycles
      - any time, synchronized inside
      - cold reset of the core
    * - ``core_rst_n``
      - ``core_clk``
-     - any time, at least four ``core_clk`` cycles
+     - any time, at least four ``core_clk`` cycles and two ``fabric_clk``
+       cycles
      - any time, synchronized inside
      - warm reset of the core alone
    * - ``fabric_rst_n``
@@ -287,7 +290,8 @@ Resets
 
 Both core resets are synchronized by two flip-flops, assertion and release
 alike, and the core logic resets synchronously, so the clocks must run while
-a reset is applied.
+a reset is applied. A core reset takes effect within five ``core_clk`` cycles
+after its pin falls.
 
 Power-up
 ~~~~~~~~
@@ -304,7 +308,7 @@ Apply the resets in this order, which is the order the testbenches use:
    written over AHB waits for the core to leave reset.
 #. Release ``jtag_trst_n`` with ``jtag_tms`` still high.
 
-After a cold reset the engine is disabled, and ``s_axis_tready``,
+After power-up the engine is disabled, and ``s_axis_tready``,
 ``m_axi_awvalid``, ``m_axi_wvalid`` and ``sts_valid`` are low.
 
 Cold and warm reset
@@ -430,7 +434,7 @@ window, and ``m_axi_bready`` is high except in a cold reset.
 Software
 --------
 
-After a cold reset the engine is disabled. Write ``CTRL`` with ``ENABLE`` set,
+After power-up the engine is disabled. Write ``CTRL`` with ``ENABLE`` set,
 and the cache and protection attributes of the writes, then send chunks. Read
 the completions on the status port, and match them to chunks by tag, because
 chunks complete out of order. To read the counters, write ``CMD.SNAPSHOT`` and
@@ -540,13 +544,14 @@ instruction register. The instruction register captures 0001.
 To run it:
 
 #. Keep ``scan_en`` and ``test_mode`` at 0 and the core out of reset.
-#. Load ``MBIST_START``. The start crosses into ``core_clk`` at Update-IR.
-   The stream input closes at the next packet boundary, every chunk in the
-   engine finishes, and ``s_axis_tready`` stays low until BIST ends.
+#. Load ``MBIST_START``. ``s_axis_tready`` falls within five ``core_clk``
+   cycles after the rising ``jtag_tck`` edge that leaves Update-IR, or at the
+   end of the packet in progress. Every chunk in the engine finishes, and
+   ``s_axis_tready`` stays low until BIST ends.
 #. Load ``MBIST_STATUS`` and read it until done is 1. Fail is valid with
    done.
 
-Done and fail hold until the next start, and are also readable as
+Done and fail hold until the next start or core reset, and are also readable as
 ``STATUS.BIST_DONE`` and ``STATUS.BIST_FAIL`` over AHB. After BIST the
 staging buffer and the tiles are empty, and traffic resumes. A start that
 reaches the core during a core reset is dropped, and you must load

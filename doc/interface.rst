@@ -294,6 +294,8 @@ Registers
      - 0
      - Bytes written, at the last snapshot, modulo 2^32
 
+Bits not listed read 0, and writes to them are ignored.
+
 ``CTRL`` is sent to the core after each write, and again after each core
 reset. ``CFG_BUSY`` is 1 from the write until the core has taken the value.
 Several writes while it is busy are merged, and the core takes the last value.
@@ -303,15 +305,20 @@ and chunks already accepted complete.
 
 ``CMD`` bits are held pending until the core has acted on them, shown by
 ``CMD_BUSY``. A command written again while it is pending is carried out once.
+Commands pending together are carried out in one step, ``SNAPSHOT`` first,
+whatever the order of their writes. A command written in the cycle in which
+its pending run is acknowledged may be carried out once more.
 ``SNAPSHOT`` copies the three counters, which appear in ``CHUNKS``, ``ERRORS``
 and ``BYTES`` when ``CMD_BUSY`` falls. Commands written while the core is in
 reset are carried out after it.
 
 ``CORE_RESET`` is set when the core domain enters reset, cold or warm, and is
 cleared by writing 1. When a set and a clear meet in one cycle, the set wins.
+A core reset already in progress when ``fabric_rst_n`` rises does not set it.
 ``CORE_IN_RESET``, ``IDLE``, ``BIST_DONE`` and ``BIST_FAIL`` are synchronized
 copies of core state, a few fabric cycles late. ``IDLE`` is 1 when staging is
-empty, no chunk is in flight and no write is outstanding.
+empty, no chunk is in flight and no write is outstanding. A status record
+waiting for ``sts_ready`` counts as a chunk in flight.
 
 A fabric reset returns every register to its reset value and clears every
 pending flag. The core keeps its configuration and counters.
@@ -337,7 +344,9 @@ slice.
    * - ``core_rst_n``
      - in
      - 1
-     - Synchronous reset from the top's reset controller, active low
+     - Synchronous reset from the top's reset controller, active low,
+       registered inside the slice, so inputs are taken from the second edge
+       at which it is high
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16
@@ -424,7 +433,8 @@ slice.
      - in
      - 1
      - Drain or release a completed tile. Given only while no drain is in
-       progress in the slice
+       progress in the slice. A drain is in progress from ``drn_req_valid``
+       until its ``cpl_free_valid``
    * - ``drn_req_tile``
      - in
      - 2
@@ -436,7 +446,9 @@ slice.
    * - ``drn_credit``
      - in
      - 1
-     - One more beat may be sent. The slice's credit count is 0 after reset
+     - One more beat may be sent. The slice's credit count is 0 after reset.
+       It holds up to 511 credits, and credits left after a drain serve the
+       next
    * - ``drn_valid``
      - out
      - 1
@@ -475,4 +487,5 @@ write to one slice in the same cycle, each to its own tile. The offset words
 of one tile arrive in stream order. ``sym_last`` and ``off_last`` each come
 exactly once for every command, with or without data. Two commands, a command
 and a drain request, or completions of several tiles may meet in one cycle,
-and each is taken.
+and each is taken. Bytes that a lane sends past ``cmd_packed_len`` are
+dropped.

@@ -85,7 +85,8 @@ the stream's beat ``i / 128``. A code is stored most significant bit first.
 Bits past the end of a stream read as 0 while the next code is found, and a
 code that ends past the stream's last bit is an overrun. The decoder decodes
 exactly ``tok_count`` tokens, and decodes literals only as the token runs
-consume them. Padding after a stream's last symbol is ignored.
+consume them. Padding after a stream's last symbol is ignored. A pattern that
+matches no code is ``NOCODE``, also past the end of the stream.
 
 A code-length table is oversubscribed when the sum of ``2^-len`` over its used
 symbols exceeds 1. An incomplete table is legal. A table with a single used
@@ -400,7 +401,7 @@ behind them is in reset, apart from the completion of started transfers.
 
 After a reset, ``stream_in`` drops beats up to the next ``tlast`` if a packet
 was open when the reset came. Its packet-open flag and the write engine's
-counters are cleared only by the cold reset.
+burst and response counters are cleared only by the cold reset.
 
 Fabric and TAP resets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -502,7 +503,9 @@ can no longer be changed in metal.
 
 The core keeps three counters: chunks completed, chunks completed with an
 error, and bytes written. A snapshot command copies them into registers that
-the AHB side reads. A clear command zeroes them. When a clear and a completion
+the AHB side reads. A clear command zeroes them. A chunk is counted in the
+cycle after its status record is accepted, with the bytes field of its record.
+A warm reset leaves the counters as they are. When a clear and a completion
 meet in one core cycle, the clear wins. A snapshot and a clear in one write
 take the snapshot first.
 
