@@ -680,3 +680,12 @@ Changes after the freeze:
        which synthesis and the check's reader each built as a compressor tree
        of its own. The two trees share no signal, and the check's SAT step
        could not prove them equal within its conflict limit
+   * - The stream loops' count of bits left (``remaining_q`` in
+       ``huff_stream``) stays at zero once a code runs past the stream's
+       end, and the check for 128 or more bits left after the last symbol
+       is made only when that symbol's code fits
+     - A chunk whose last literal or token code, or last two codes, ended
+       past the stream's end gave ``COUNT`` instead of ``OVERRUN``. The
+       count wrapped in 16 bits, so the count error rose as the last code
+       was found, before the packer took the code past the end. The decoder
+       bench's cases ``overrun_last`` and ``overrun_tail`` failed

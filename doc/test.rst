@@ -12,6 +12,21 @@ registers, TAP and reset controller (``tests/unit/top``). Each prints a line
 per case and fails on any case that fails and is not listed as a miss. A
 listed case that passes also fails, so that the list is kept current.
 
+``overrun_last``, a decoder case from ``gen_cases.py``, feeds chunks whose
+literal or token stream is cut to its whole beats so that only its last code
+ends past the stream's end, with nothing else wrong. The first has 201
+literals in 900 bits, cut to 7 beats, so its last code runs 4 bits past the
+end. Each must give ``OVERRUN``, not ``COUNT`` for bits left after the last
+symbol. A chunk whose token needs two literals while the literal stream and
+table are empty must give ``NOCODE``, since a pattern that matches no code
+gives it also past the end, and the good chunks between them are checked
+byte for byte.
+
+``overrun_tail``, also from ``gen_cases.py``, feeds chunks whose literal or
+token stream is cut so that its last two or three codes end past the
+stream's end, between good chunks, and each must give ``OVERRUN``. Both
+cases fail on a decoder whose count of bits left wraps past the stream's end.
+
 .. list-table:: Listed misses
    :header-rows: 1
 

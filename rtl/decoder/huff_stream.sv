@@ -316,26 +316,26 @@ module huff_stream (
     end
   end
 
-  // count the bits left in the stream
+  // count the bits left in the stream, held at zero once a code runs past its end
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       remaining_q <= {beats, 7'b0};
     end else if (s2_valid_q && !s2_nocode_q) begin
-      remaining_q <= remaining_q - 16'(s2_length_q);
+      remaining_q <= overrun ? 16'd0 : remaining_q - 16'(s2_length_q);
     end
   end
 
   // a code past the stream end is an error only once its symbol is needed
   assign overrun = s2_valid_q && !s2_nocode_q && remaining_q < 16'(s2_length_q);
 
-  // flag spare bits after the last symbol
+  // flag spare bits after the last symbol, only when that symbol's code fits in the stream
   always_ff @(posedge clk) begin
     if (!rst_n || !run) begin
       run_q     <= 1'b0;
       err_count <= 1'b0;
     end else begin
       run_q <= 1'b1;
-      if (s2_valid_q && !s2_nocode_q && s2_last_q && (remaining_q - 16'(s2_length_q)) >= 16'd128) begin
+      if (s2_valid_q && !s2_nocode_q && s2_last_q && !overrun && (remaining_q - 16'(s2_length_q)) >= 16'd128) begin
         err_count <= 1'b1;
       end
       if (!run_q && symbols_left_q == 0 && beats_left_q != 0) begin

@@ -302,6 +302,32 @@ def small_chunk(rng, tag, literals, matches, skew=0.8):
     return Chunk(tokens, lits, rng.randrange(4), rng.randrange(4), tag)
 
 
+def cut_chunk(rng, tag, stream, past, literals=200, skew=0.8, bits=None):
+    """A chunk whose literal or token stream, cut to its whole beats, leaves
+    exactly its last `past` codes ending past the stream's end; `bits` gives
+    the coded length of the stream before the cut. Nothing else is wrong."""
+    for _ in range(20000):
+        c = small_chunk(rng, tag, literals, 23, skew)
+        symbols, lengths = (c.literals, c.lit_len) if stream == "lit" else (c.tokens, c.tok_len)
+        ends = []
+        for s in symbols:
+            ends.append((ends[-1] if ends else 0) + lengths[s])
+        if not ends or ends[-1] < 128 or ends[-1] % 128 == 0:
+            continue
+        if bits is not None and ends[-1] != bits:
+            continue
+        beats = ends[-1] // 128
+        if sum(1 for e in ends if e > 128 * beats) != past:
+            continue
+        if stream == "lit":
+            c.lit_beats_override = beats
+        else:
+            c.tok_beats_override = beats
+        c.expect_err = OVERRUN
+        return c
+    sys.exit(f"gen_cases: no chunk with {past} {stream} codes past the end")
+
+
 def cases(outdir, seed):
     rng = random.Random(seed)
     made = []
@@ -447,6 +473,24 @@ def cases(outdir, seed):
     # small chunks back to back with every read granted at once, so that the table build sets the pace
     rows = [small_chunk(rng, 150 + i, rng.randrange(20, 120), rng.randrange(0, 30), 1.0) for i in range(12)]
     emit("buildfast", rows, grant=100)
+
+    # the last code of a literal or token stream ends past the stream's end, and
+    # nothing else is wrong: OVERRUN, not the count of bits left after the last
+    # symbol. The first chunk has 201 literals in 900 bits, cut to 7 beats.
+    rows = [cut_chunk(rng, 160, "lit", 1, literals=201, skew=1.25, bits=900), small_chunk(rng, 161, 100, 20),
+            cut_chunk(rng, 162, "tok", 1), cut_chunk(rng, 163, "lit", 1), cut_chunk(rng, 164, "tok", 1)]
+    # a literal read with no literal bits and an empty literal table: NOCODE past the end
+    f = Chunk([0x20], [7, 9], tag=165)
+    f.lit_len = [0] * 256
+    f.literals = []
+    f.expect_err = NOCODE
+    rows += [f, small_chunk(rng, 166, 100, 20)]
+    emit("overrun_last", rows, grant=40, gap=20)
+
+    # two or three codes past the stream's end: OVERRUN from the first of them
+    rows = [cut_chunk(rng, 170, "lit", 2), cut_chunk(rng, 171, "tok", 2), small_chunk(rng, 172, 100, 20),
+            cut_chunk(rng, 173, "lit", 3), cut_chunk(rng, 174, "tok", 3), small_chunk(rng, 175, 100, 20)]
+    emit("overrun_tail", rows, grant=40, gap=20)
     return made
 
 
