@@ -105,6 +105,7 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -
 # handshake decide when the data is taken.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Bound the status synchronizers, acknowledges and counter snapshots into fabric_clk.
+# The BIST status is read as one word, which needs this bound below the fabric period.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # No hold check from core_clk to fabric_clk, because the synchronizers and the
 # handshake decide when the data is taken.
@@ -115,7 +116,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks jtag_tck] -to
 # No hold check from jtag_tck to core_clk, because the start request is taken
 # through a synchronizer, which also qualifies the held fault select.
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks core_clk]
-# Bound the memory BIST status and the start acknowledge into jtag_tck.
+# Bound the memory BIST status and the start acknowledge into jtag_tck. The status
+# is read as one word, which needs this bound below the TCK period.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks jtag_tck]
 # No hold check from core_clk to jtag_tck, because status and acknowledge are
 # taken through synchronizers.

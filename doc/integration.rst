@@ -301,8 +301,10 @@ Apply the resets in this order, which is the order the testbenches use:
 #. With the supply up and all three clocks running, drive ``core_por_n``,
    ``core_rst_n``, ``fabric_rst_n`` and ``jtag_trst_n`` low, and
    ``jtag_tms`` high.
-#. After at least four ``core_clk`` cycles (the testbenches wait 24), release
-   ``core_por_n`` and ``core_rst_n``.
+#. After at least four ``core_clk`` cycles and eight ``fabric_clk`` cycles
+   with ``core_por_n`` and ``fabric_rst_n`` both low (the testbenches wait 24
+   core cycles), release ``core_por_n`` and ``core_rst_n``. The fabric side
+   clears a request left by power-up only while it sees the core in reset.
 #. Release ``fabric_rst_n`` on a ``fabric_clk`` edge. The core and fabric
    resets may also be released in the other order, because configuration
    written over AHB waits for the core to leave reset.

@@ -321,7 +321,9 @@ empty, no chunk is in flight and no write is outstanding. A status record
 waiting for ``sts_ready`` counts as a chunk in flight.
 
 A fabric reset returns every register to its reset value and clears every
-pending flag. The core keeps its configuration and counters.
+pending flag. The core keeps its configuration and counters. A request that
+is open at the reset still completes, so a ``SNAPSHOT`` open then can fill
+``CHUNKS``, ``ERRORS`` and ``BYTES`` after it.
 
 Slice ports (``dce_slice``)
 ---------------------------

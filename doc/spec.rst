@@ -419,19 +419,28 @@ Configuration reaches the core as held values qualified by a four-phase
 request and acknowledge, one channel per register or command group. The fabric
 side keeps a pending flag for each channel, set by a register write and
 cleared only by the acknowledge or a fabric reset. It raises its request once
-the core is out of reset, with the data held stable until the acknowledge. The
-core acts once on each rising request. A core reset clears the core end, and a
-pending channel is delivered after it. The TAP's BIST start is not such a
-channel: a start that reaches the core during a core reset is dropped, and
-you must request it again after the reset. A fabric reset clears the fabric end
-and its pending flags, so a reset never creates a request. A command may be
-carried out twice when a core reset cuts its acknowledge, so every command is
-idempotent. After a core reset, the fabric side sends its configuration again.
+the core is out of reset, and holds the request and its data unchanged until
+the acknowledge. A fabric reset clears the pending flags and the registers but
+not an open request, which it withdraws only while the core is in reset, so a
+fabric reset never creates a request or changes a word that the core may be
+taking. The held words have no reset and load only as their request rises.
+The core acts once on each rising request. A core reset clears the core end,
+and a pending channel is delivered after it. The TAP's BIST start is not such
+a channel: a start that reaches the core during a core reset is dropped, and
+you must request it again after the reset. TRST withdraws a start request but
+leaves its fault select, so a start cut by TRST reaches the core whole or not
+at all. A command may be carried out twice when a core reset cuts its
+acknowledge, so every command is idempotent. After a core reset, the fabric
+side sends its configuration again.
 
 Core status crosses to the fabric clock and to ``jtag_tck`` through two-stage
 synchronizers of single bits, each driven by one core flip-flop, and counters
 through a snapshot taken on command. The engine's idle flag therefore reaches
-``STATUS`` one core cycle later than the units go idle.
+``STATUS`` one core cycle later than the units go idle. BIST busy, done and
+fail leave the core on one edge and are read as one word. Each destination
+takes the word only when three successive synchronized samples agree, so a
+read never mixes two results, and a change shows three destination cycles
+after its synchronizers.
 
 Modes
 ~~~~~
@@ -689,3 +698,29 @@ Changes after the freeze:
        count wrapped in 16 bits, so the count error rose as the last code
        was found, before the packer took the code past the end. The decoder
        bench's cases ``overrun_last`` and ``overrun_tail`` failed
+   * - A fabric reset clears the AHB slave's pending flags and registers
+       but no longer ends an open ``CTRL`` or ``CMD`` request, which falls at
+       its acknowledge or, under a fabric reset, while the core is in reset.
+       ``ctrl_held``, ``snapshot_held`` and ``clear_held`` have no reset and
+       load only as their request rises
+     - A fabric reset just after a ``CTRL`` write cleared the request and
+       ``ctrl_held`` while the core was taking the word, so the core loaded 0
+       and the engine stayed disabled until ``CTRL`` was written again. A
+       cut ``CMD`` could clear some counter bits and not others. The new
+       sweeps of ``tb_ahb_regs`` failed 36 cuts
+   * - The TAP's ``fault_held`` has no reset and loads only as the start
+       request rises
+     - TRST cleared the fault select with the request, so a start already in
+       the core's synchronizer ran without the fault (``tb_jtag_tap``, 9
+       cuts)
+   * - ``STATUS.BIST_DONE`` and ``BIST_FAIL``, and the ``MBIST_STATUS``
+       word, each come from one register that loads only when three
+       successive synchronized samples agree
+     - Done and fail crossed on synchronizers of their own, so a poll could
+       read 0x18 (done without fail) for a failed run (``tb_ahb_regs``, 348
+       reads) and Capture-DR a word the core never held (``tb_jtag_tap``,
+       236 captures)
+   * - The reset controller's comment on the hold length states when the
+       fabric side sees it
+     - It said the fabric side always sees a four-cycle hold, which is true
+       only while a fabric period is shorter than about four core periods

@@ -52,6 +52,61 @@ cases fail on a decoder whose count of bits left wraps past the stream's end.
        needs 113 more steps, of which 50 are first refused. The scheduler is
        not at fault.
 
+Crossing cases of the AHB registers and the TAP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb_ahb_regs`` and ``tb_jtag_tap`` also sweep resets and status changes
+across the clock edges of their crossings, where a random run seldom lands.
+Each sweep prints a line as it starts, and a failing case prints its offset
+or its delays. You can run the two benches alone with
+``BENCHES="tb_ahb_regs tb_jtag_tap" tests/unit/top/run.sh``, and against
+another copy of the RTL with ``RTL_DIR``.
+
+Power-up. ``tb_ahb_regs`` starts with the request and the held bits of both
+channels forced to 1 for the first picosecond, as a power-up may leave them,
+and applies the fabric reset inside the core reset. After the core leaves
+reset it must take only the ``CTRL`` value written during the reset, and no
+command.
+
+Fabric reset in a ``CTRL`` write. ``tb_ahb_regs`` writes ``CTRL`` and lowers
+``fabric_rst_n`` from 1.74 ns before to 7.76 ns after the edge that completes
+the write, in steps of 250 ps. The reset is held for five core cycles and
+released on a fabric edge. Two hundred core cycles later the core must hold
+the old or the written value as a whole word, ``CTRL`` must read 0 and
+``STATUS`` must show no pending flag. The sweep runs once with the value that
+``CTRL`` already holds and once with a new value.
+
+Fabric reset in a ``CMD`` write. The same sweep cuts ``SNAPSHOT``, ``CLEAR``
+and both together. Each command must run at most once, ``cmd_snapshot`` and
+``cmd_clear`` must change only on a core clock edge, because they are decoded
+from the held bits without a register, and ``CHUNKS`` must read 0 or the
+snapshot.
+
+BIST pair in ``STATUS``. ``tb_ahb_regs`` changes done and fail as one core
+edge would, with each bit reaching its synchronizer 0 to 1,100 ps later,
+inside the bound of one core period on the crossing. The change starts 50 to
+3,950 ps after a fabric edge in steps of 100 ps, which covers both phases of
+the back-to-back reads. Every read must return the pair before or after the
+change. A second sweep holds a failed result for one to three core cycles
+before the next run clears it, with its own delay for each rise and fall. A
+register that took the pair after two agreeing samples instead of three fails
+this sweep. ``STATUS`` shows a change of the pair after the fifth fabric edge.
+
+TRST in an ``MBIST_FAULT`` start. ``tb_jtag_tap`` loads ``MBIST_FAULT`` and
+lowers ``jtag_trst_n`` from 0.5 ns before to 6 ns after the Update-IR edge
+that raises the start request, in steps of 250 ps. A start that still
+reaches the core must carry the fault select, which must not change while
+``bist_start`` is high. ``MBIST_FAULT`` must then start one run as before.
+
+BIST word in ``MBIST_STATUS``. ``tb_jtag_tap`` changes busy, fail and done
+with delays as above and places Capture-DR from 1.15 ns before to 1.25 ns
+after the change, and around each of the next three TCK edges, in steps of
+200 ps. Every capture must return the word before or after the change, and
+the last one the new word. A second sweep holds a failed result for 19 to
+21 ns, about one TCK period, before the next run, and captures up to seven
+periods after the change. The word reaches Capture-DR on the sixth TCK edge
+after a change, and the bench checks that as well.
+
 Flat timing and target checks
 -----------------------------
 

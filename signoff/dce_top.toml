@@ -163,13 +163,13 @@ reason = "single-bit request and acknowledge levels of four-phase handshakes, an
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.core_idle_q", "u_mbist.busy", "u_mbist.done", "u_mbist.fail"]
-reason = "single-bit status levels, each from one core flop into a two-flop synchronizer; done and fail change in the same cycle and are held until the next BIST start"
+reason = "single-bit status levels, each from one core flop into a two-flop synchronizer. BIST busy, done and fail leave the core on one edge and each path is bounded to one core period, less than a fabric_clk or jtag_tck period, so each destination reads them as one word, taken only when three successive synchronized samples agree, which a word caught between two values cannot do while a BIST run of at least 2,560 core cycles changes it at most twice in two destination periods"
 
 # Held words behind the handshakes
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.snapshot_held", "u_regs.clear_held", "u_regs.ctrl_held"]
-reason = "command and control words of the fabric domain, held from the request until the acknowledge, and taken by the core only when the synchronized request toggles"
+reason = "command and control words of the fabric domain, without reset and loaded only as their request rises, so held from the request until the acknowledge; a fabric reset leaves them and ends an open request only while the core is in reset, and the core takes them only when the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
@@ -179,7 +179,7 @@ reason = "counter snapshots held in the core from the command's acknowledge unti
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.fault_held"]
-reason = "the fault injection flag of the TCK domain, held from the BIST start request until its acknowledge, and taken by the core only with the synchronized request"
+reason = "the fault injection flag of the TCK domain, without reset and loaded only as the BIST start request rises, so held from the request until its acknowledge; TRST may withdraw the request but leaves the flag, and the core takes it only with the synchronized request"
 
 # Resets
 [[crossing]]

@@ -162,20 +162,25 @@ module ahb_regs (
   assign ctrl_start = ctrl_pending && !ctrl_req && !ctrl_ack_sync && !in_reset_sync;
   assign ctrl_done = ctrl_req && ctrl_ack_sync;
 
+  // A fabric reset leaves an open request and its held word to the
+  // acknowledge, because the core may be taking the word in that cycle. It
+  // withdraws the request only while the core is in reset, which clears one
+  // left by power-up. The held word has no reset and loads only as the
+  // request rises.
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_rst_n && ctrl_start) begin
+      ctrl_req <= 1'b1;
+      ctrl_held <= {ctrl_awprot, ctrl_awcache, ctrl_enable};
+    end else if (ctrl_done || (!fabric_rst_n && in_reset_sync)) begin
+      ctrl_req <= 1'b0;
+    end
+  end
+
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       ctrl_pending <= 1'b0;
-      ctrl_req <= 1'b0;
       ctrl_rewrite <= 1'b0;
-      ctrl_held <= '0;
     end else begin
-      if (ctrl_start) begin
-        ctrl_req <= 1'b1;
-        ctrl_held <= {ctrl_awprot, ctrl_awcache, ctrl_enable};
-      end else if (ctrl_done) begin
-        ctrl_req <= 1'b0;
-      end
-
       if (ctrl_done)
         ctrl_pending <= ctrl_rewrite || ctrl_new;
       else if (ctrl_new)
@@ -206,22 +211,22 @@ module ahb_regs (
   assign cmd_start = (snapshot_pending || clear_pending) && !cmd_req && !cmd_ack_sync && !in_reset_sync;
   assign cmd_done = cmd_req && cmd_ack_sync;
 
+  // request and held bits, reset as for CTRL
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_rst_n && cmd_start) begin
+      cmd_req <= 1'b1;
+      snapshot_held <= snapshot_pending;
+      clear_held <= clear_pending;
+    end else if (cmd_done || (!fabric_rst_n && in_reset_sync)) begin
+      cmd_req <= 1'b0;
+    end
+  end
+
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       snapshot_pending <= 1'b0;
       clear_pending <= 1'b0;
-      cmd_req <= 1'b0;
-      snapshot_held <= 1'b0;
-      clear_held <= 1'b0;
     end else begin
-      if (cmd_start) begin
-        cmd_req <= 1'b1;
-        snapshot_held <= snapshot_pending;
-        clear_held <= clear_pending;
-      end else if (cmd_done) begin
-        cmd_req <= 1'b0;
-      end
-
       if (cmd_done)
         snapshot_pending <= (snapshot_pending && !snapshot_held) || snapshot_write;
       else if (snapshot_write)
@@ -253,10 +258,29 @@ module ahb_regs (
     end
   end
 
+  // BIST result pair
+  // Done and fail leave the core on one edge but cross on synchronizers of
+  // their own, so one can arrive a cycle before the other. STATUS takes the
+  // pair only when three successive samples agree, which a pair caught
+  // between the two values never does.
+  logic [1:0] bist_sample;
+  logic [1:0] bist_last;
+  logic [1:0] bist_prior;
+  logic [1:0] bist_result;
+
+  assign bist_sample = {bist_fail_sync, bist_done_sync};
+
+  always_ff @(posedge fabric_clk) begin
+    bist_last <= bist_sample;
+    bist_prior <= bist_last;
+    if (bist_sample == bist_last && bist_last == bist_prior)
+      bist_result <= bist_sample;
+  end
+
   // read data
   logic [31:0] status_word;
 
-  assign status_word = {25'd0, in_reset_sync, bist_fail_sync, bist_done_sync, idle_sync,
+  assign status_word = {25'd0, in_reset_sync, bist_result, idle_sync,
                         snapshot_pending || clear_pending, ctrl_pending, core_reset_flag};
 
   always_comb begin

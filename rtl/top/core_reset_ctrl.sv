@@ -36,8 +36,9 @@ module core_reset_ctrl (
   );
 
   // sequence the warm reset
-  // The core stays in reset for at least four cycles, so that the two-stage
-  // synchronizer on the fabric clock always sees the pulse.
+  // Hold the core in reset for at least four cycles. The fabric side's two-stage
+  // synchronizer sees the hold level only if it outlasts a fabric period, which the
+  // integration notes ensure by asking for every core reset to last two fabric cycles.
   always_ff @(posedge clk) begin
     if (!por_sync_n) begin
       cold_hold <= 1'b1;

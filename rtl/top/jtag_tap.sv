@@ -104,6 +104,25 @@ module jtag_tap (
   sync_bit u_fail_sync (.clk(jtag_tck), .d(bist_fail), .q(fail_sync));
   sync_bit u_busy_sync (.clk(jtag_tck), .d(bist_busy), .q(busy_sync));
 
+  // status word for Capture-DR
+  // Busy, fail and done leave the core on one edge but cross on
+  // synchronizers of their own, so one can arrive a cycle before another.
+  // The word is taken only when three successive samples agree, which a word
+  // caught between two values never does.
+  logic [2:0] status_sample;
+  logic [2:0] status_last;
+  logic [2:0] status_prior;
+  logic [2:0] status_word;
+
+  assign status_sample = {busy_sync, fail_sync, done_sync};
+
+  always_ff @(posedge jtag_tck) begin
+    status_last <= status_sample;
+    status_prior <= status_last;
+    if (status_sample == status_last && status_last == status_prior)
+      status_word <= status_sample;
+  end
+
   // data registers
   logic [31:0] dr_shift;
   logic        bypass;
@@ -117,7 +136,7 @@ module jtag_tap (
       if (ir == IR_IDCODE)
         dr_shift <= IDCODE_VALUE;
       else if (ir == IR_MBIST_STATUS)
-        dr_shift <= {29'd0, busy_sync, fail_sync, done_sync};
+        dr_shift <= {29'd0, status_word};
       else
         dr_shift <= '0;
     end else if (state == SHIFT_DR) begin
@@ -162,22 +181,30 @@ module jtag_tap (
       start_pending <= 1'b0;
       start_req <= 1'b0;
       fault_pending <= 1'b0;
-      fault_held <= 1'b0;
     end else begin
       if (start_update && !start_req && !ack_sync) begin
         start_req <= 1'b1;
-        fault_held <= ir_shift == IR_MBIST_FAULT;
       end else if (start_update) begin
         start_pending <= 1'b1;
         fault_pending <= ir_shift == IR_MBIST_FAULT;
       end else if (start_pending && !start_req && !ack_sync) begin
         start_req <= 1'b1;
-        fault_held <= fault_pending;
         start_pending <= 1'b0;
       end else if (start_req && ack_sync) begin
         start_req <= 1'b0;
       end
     end
+  end
+
+  // fault select, loaded as the request rises
+  // TRST leaves this flop alone, because the core may be taking a start with
+  // it in that cycle. TRST still clears the request, because it is the TAP's
+  // power-up reset and the TAP cannot see whether the core is in reset.
+  always_ff @(posedge jtag_tck) begin
+    if (start_update && !start_req && !ack_sync)
+      fault_held <= ir_shift == IR_MBIST_FAULT;
+    else if (!start_update && start_pending && !start_req && !ack_sync)
+      fault_held <= fault_pending;
   end
 
   // request channel, core end

@@ -97,31 +97,64 @@ module tb_ahb_regs;
     end
   end
 
+  // configuration changes seen by the core
+  logic [7:0] cfg_word;
+  logic [7:0] cfg_last = '0;
+  int cfg_changes = 0;
+
+  assign cfg_word = {cfg_awprot, cfg_awcache, cfg_enable};
+
+  always @(posedge core_clk) begin
+    if (cfg_word != cfg_last)
+      cfg_changes++;
+    cfg_last <= cfg_word;
+  end
+
+  // commands change only at core clock edges
+  // Both are decoded from the held bits without a register, so a change
+  // between edges is a held bit that moved under an open request.
+  time last_core_edge = 0;
+  time last_glitch = 0;
+  int command_glitches = 0;
+
+  always @(posedge core_clk)
+    last_core_edge = $time;
+
+  always @(cmd_snapshot or cmd_clear) begin
+    if ($time != last_core_edge) begin
+      last_glitch = $time;
+      command_glitches++;
+    end
+  end
+
   // AHB master, one transfer per call with a pipelined data phase
+  // Drive 1 ps after the edge. Verilator sometimes committed a bench drive
+  // made on the edge before the registers had sampled that edge, which moved
+  // an address phase one cycle early.
   task automatic ahb_write(input logic [7:0] addr, input logic [2:0] size, input logic [31:0] data);
-    hsel <= 1'b1;
-    haddr <= addr;
-    htrans <= 2'b10;
-    hwrite <= 1'b1;
-    hsize <= size;
+    hsel <= #1 1'b1;
+    haddr <= #1 addr;
+    htrans <= #1 2'b10;
+    hwrite <= #1 1'b1;
+    hsize <= #1 size;
     @(posedge fabric_clk);
-    hsel <= 1'b0;
-    htrans <= 2'b00;
-    hwrite <= 1'b0;
-    hwdata <= data;
+    hsel <= #1 1'b0;
+    htrans <= #1 2'b00;
+    hwrite <= #1 1'b0;
+    hwdata <= #1 data;
     @(posedge fabric_clk);
     check(hreadyout && !hresp, "write completes at once with OKAY");
   endtask
 
   task automatic ahb_read(input logic [7:0] addr, output logic [31:0] data);
-    hsel <= 1'b1;
-    haddr <= addr;
-    htrans <= 2'b10;
-    hwrite <= 1'b0;
-    hsize <= 3'd2;
+    hsel <= #1 1'b1;
+    haddr <= #1 addr;
+    htrans <= #1 2'b10;
+    hwrite <= #1 1'b0;
+    hsize <= #1 3'd2;
     @(posedge fabric_clk);
-    hsel <= 1'b0;
-    htrans <= 2'b00;
+    hsel <= #1 1'b0;
+    htrans <= #1 2'b00;
     #1;
     data = hrdata;
     @(posedge fabric_clk);
@@ -144,21 +177,177 @@ module tb_ahb_regs;
     check(!data[bit_index], {what, ": busy bit falls"});
   endtask
 
+  // cut a CTRL write with a fabric reset
+  // Call on a fabric edge. The reset falls offset ps after the edge that
+  // completes the write, is held for five core cycles, and is released on a
+  // fabric edge. The core must keep a whole word, the old or the written one.
+  task automatic cut_ctrl_write(input int offset, input logic [31:0] old_value, input logic [31:0] value);
+    logic [31:0] data;
+    logic [7:0] old_word;
+    logic [7:0] new_word;
+    old_word = {old_value[10:8], old_value[7:4], old_value[0]};
+    new_word = {value[10:8], value[7:4], value[0]};
+    fork
+      begin
+        #(2 * FABRIC_PERIOD + offset);
+        fabric_rst_n = 1'b0;
+      end
+    join_none
+    ahb_write(8'h04, 3'd2, value);
+    wait (!fabric_rst_n);
+    repeat (5) @(posedge core_clk);
+    @(posedge fabric_clk);
+    fabric_rst_n <= #1 1'b1;
+    repeat (200) @(posedge core_clk);
+    @(posedge fabric_clk);
+    check(cfg_word == old_word || cfg_word == new_word,
+          $sformatf("CTRL %h cut at %0d ps: core holds %h, expected %h or %h", value, offset, cfg_word, old_word, new_word));
+    expect_read(8'h04, 32'h0, "CTRL after the cut write");
+    ahb_read(8'h0C, data);
+    check(data[2:0] == 3'b000, $sformatf("CTRL cut at %0d ps: STATUS %h has a pending flag", offset, data));
+
+    // write the old value again for the next case
+    ahb_write(8'h04, 3'd2, old_value);
+    wait_status_clear(1, "CTRL after the cut");
+    check(cfg_word == old_word, "core takes CTRL again after the cut");
+  endtask
+
+  // cut a CMD write with a fabric reset, timed as for CTRL
+  // The command runs at most once, its outputs change only at core edges,
+  // and CHUNKS reads 0 or the counter at the snapshot.
+  task automatic cut_cmd_write(input int offset, input logic [1:0] command);
+    logic [31:0] data;
+    int snapshots_before;
+    int clears_before;
+    int glitches_before;
+    snapshots_before = snapshots;
+    clears_before = clears;
+    glitches_before = command_glitches;
+    fork
+      begin
+        #(2 * FABRIC_PERIOD + offset);
+        fabric_rst_n = 1'b0;
+      end
+    join_none
+    ahb_write(8'h08, 3'd2, {30'd0, command});
+    wait (!fabric_rst_n);
+    repeat (5) @(posedge core_clk);
+    @(posedge fabric_clk);
+    fabric_rst_n <= #1 1'b1;
+    repeat (200) @(posedge core_clk);
+    @(posedge fabric_clk);
+    check(command_glitches == glitches_before,
+          $sformatf("CMD %0d cut at %0d ps: command output changed between core edges at %0t", command, offset, last_glitch));
+    check(snapshots - snapshots_before <= int'(command[0]) && clears - clears_before <= int'(command[1]),
+          $sformatf("CMD %0d cut at %0d ps: %0d snapshots and %0d clears", command, offset,
+                    snapshots - snapshots_before, clears - clears_before));
+    ahb_read(8'h0C, data);
+    check(data[2:0] == 3'b000, $sformatf("CMD cut at %0d ps: STATUS %h has a pending flag", offset, data));
+    ahb_read(8'h10, data);
+    check(data == 32'd0 || data == chunks, $sformatf("CMD cut at %0d ps: CHUNKS reads %0d", offset, data));
+  endtask
+
+  // change the BIST pair as the core does and poll STATUS through it
+  // Call on a fabric edge with from_word settled. Both bits leave the core
+  // phase ps later, each reaching its synchronizer after its own delay.
+  // Every read must give one of the two words, {fail, done}.
+  int bist_bad_reads = 0;
+  int bist_bad_by_skew [string];
+
+  task automatic bist_case(input logic [1:0] from_word, input logic [1:0] to_word, input int phase,
+                           input int done_delay, input int fail_delay);
+    logic [31:0] data;
+    logic [1:0] word;
+    fork
+      begin
+        #(phase + done_delay);
+        bist_done = to_word[0];
+      end
+      begin
+        #(phase + fail_delay);
+        bist_fail = to_word[1];
+      end
+    join_none
+    for (int i = 0; i < 10; i++) begin
+      ahb_read(8'h0C, data);
+      word = {data[5], data[4]};
+      if (word != from_word && word != to_word) begin
+        if (bist_bad_reads < 10)
+          $display("  read at %0t: STATUS %h, {fail, done} %b between %b and %b (phase %0d, done %0d ps, fail %0d ps)",
+                   $time, data, word, from_word, to_word, phase, done_delay, fail_delay);
+        bist_bad_reads++;
+        bist_bad_by_skew[$sformatf("done %0d ps, fail %0d ps", done_delay, fail_delay)]++;
+      end
+    end
+    check(word == to_word, $sformatf("BIST pair %b reads %b at the end", to_word, word));
+  endtask
+
+  // a failed run whose done lasts only held ps before the next run starts
+  // Each bit has its own delay for each change, within the bound. Every read
+  // must give the running word or the failed one.
+  task automatic bist_short_case(input int phase, input int held, input int done_rise, input int done_fall,
+                                 input int fail_rise, input int fail_fall);
+    logic [31:0] data;
+    logic [1:0] word;
+    fork
+      begin
+        #(phase + done_rise);
+        bist_done = 1'b1;
+        #(held - done_rise + done_fall);
+        bist_done = 1'b0;
+      end
+      begin
+        #(phase + fail_rise);
+        bist_fail = 1'b1;
+        #(held - fail_rise + fail_fall);
+        bist_fail = 1'b0;
+      end
+    join_none
+    for (int i = 0; i < 10; i++) begin
+      ahb_read(8'h0C, data);
+      word = {data[5], data[4]};
+      if (word != 2'b00 && word != 2'b11) begin
+        if (bist_bad_reads < 10)
+          $display("  read at %0t: STATUS %h, {fail, done} %b with done held %0d ps (phase %0d, done %0d/%0d ps, fail %0d/%0d ps)",
+                   $time, data, word, held, phase, done_rise, done_fall, fail_rise, fail_fall);
+        bist_bad_reads++;
+        bist_bad_by_skew[$sformatf("done held %0d ps, done %0d/%0d ps, fail %0d/%0d ps",
+                                   held, done_rise, done_fall, fail_rise, fail_fall)]++;
+      end
+    end
+    check(word == 2'b00, $sformatf("BIST pair reads %b after a short done", word));
+  endtask
+
   logic [31:0] data;
   int count_before;
 
   initial begin
+    // Power-up leaves flops at any value. Start with every channel's request
+    // and held bits set, which the resets must not pass to the core.
+    $display("tb_ahb_regs: power-up with a request left in each channel");
+    force dut.ctrl_req = 1'b1;
+    force dut.ctrl_held = 8'hFF;
+    force dut.cmd_req = 1'b1;
+    force dut.snapshot_held = 1'b1;
+    force dut.clear_held = 1'b1;
+    #1;
+    release dut.ctrl_req;
+    release dut.ctrl_held;
+    release dut.cmd_req;
+    release dut.snapshot_held;
+    release dut.clear_held;
+
     $display("tb_ahb_regs: resets, and an access in the first cycle after fabric reset");
     repeat (3) @(posedge fabric_clk);
     // release synchronously and start a read in the same cycle
-    fabric_rst_n <= 1'b1;
-    hsel <= 1'b1;
-    haddr <= 8'h00;
-    htrans <= 2'b10;
-    hwrite <= 1'b0;
+    fabric_rst_n <= #1 1'b1;
+    hsel <= #1 1'b1;
+    haddr <= #1 8'h00;
+    htrans <= #1 2'b10;
+    hwrite <= #1 1'b0;
     @(posedge fabric_clk);
-    hsel <= 1'b0;
-    htrans <= 2'b00;
+    hsel <= #1 1'b0;
+    htrans <= #1 2'b00;
     #1;
     check(hrdata == 32'h4443_4502, $sformatf("ID in the first cycle after reset, read %h", hrdata));
     @(posedge fabric_clk);
@@ -170,11 +359,13 @@ module tb_ahb_regs;
     ahb_read(8'h0C, data);
     check(data[1] && data[6], "CFG_BUSY and CORE_IN_RESET while the core is in reset");
     @(posedge core_clk);
-    core_rst_n <= 1'b1;
-    core_in_reset <= 1'b0;
+    core_rst_n <= #1 1'b1;
+    core_in_reset <= #1 1'b0;
     wait_status_clear(1, "CTRL after core reset");
     check(cfg_enable && cfg_awcache == 4'hB && cfg_awprot == 3'h5, "core took CTRL");
     expect_read(8'h04, 32'h0000_05B1, "CTRL");
+    check(cfg_changes == 1, $sformatf("core took only the written CTRL after power-up (%0d changes)", cfg_changes));
+    check(snapshots == 0 && clears == 0, "no command after power-up");
 
     $display("tb_ahb_regs: byte and halfword writes");
     ahb_write(8'h05, 3'd0, 32'h0000_0200);
@@ -211,8 +402,8 @@ module tb_ahb_regs;
 
     $display("tb_ahb_regs: commands written while the core is in reset");
     @(posedge core_clk);
-    core_rst_n <= 1'b0;
-    core_in_reset <= 1'b1;
+    core_rst_n <= #1 1'b0;
+    core_in_reset <= #1 1'b1;
     repeat (6) @(posedge fabric_clk);
     ahb_read(8'h0C, data);
     check(data[0] && data[6], "CORE_RESET and CORE_IN_RESET set");
@@ -222,8 +413,8 @@ module tb_ahb_regs;
     repeat (20) @(posedge fabric_clk);
     check(snapshots == count_before, "no command while the core is in reset");
     @(posedge core_clk);
-    core_rst_n <= 1'b1;
-    core_in_reset <= 1'b0;
+    core_rst_n <= #1 1'b1;
+    core_in_reset <= #1 1'b0;
     wait_status_clear(2, "command after reset");
     check(snapshots == count_before + 1, "command carried out after the reset");
     expect_read(8'h10, 32'd77, "CHUNKS after the reset");
@@ -249,15 +440,15 @@ module tb_ahb_regs;
     $display("tb_ahb_regs: fabric reset alone");
     count_before = snapshots;
     @(posedge fabric_clk);
-    fabric_rst_n <= 1'b0;
+    fabric_rst_n <= #1 1'b0;
     repeat (3) @(posedge fabric_clk);
-    fabric_rst_n <= 1'b1;
-    hsel <= 1'b1;
-    haddr <= 8'h04;
-    htrans <= 2'b10;
+    fabric_rst_n <= #1 1'b1;
+    hsel <= #1 1'b1;
+    haddr <= #1 8'h04;
+    htrans <= #1 2'b10;
     @(posedge fabric_clk);
-    hsel <= 1'b0;
-    htrans <= 2'b00;
+    hsel <= #1 1'b0;
+    htrans <= #1 2'b00;
     #1;
     check(hrdata == 32'h0, "CTRL back to its reset value, read in the first cycle");
     @(posedge fabric_clk);
@@ -267,6 +458,60 @@ module tb_ahb_regs;
     expect_read(8'h10, 32'd0, "CHUNKS back to 0");
     ahb_read(8'h0C, data);
     check(data[2:0] == 3'b000, "no pending flag after the fabric reset");
+
+    $display("tb_ahb_regs: fabric reset cut into a CTRL write of the value CTRL holds");
+    ahb_write(8'h04, 3'd2, 32'h0000_05B1);
+    wait_status_clear(1, "CTRL before the cuts");
+    for (int offset = -1740; offset <= 8000; offset += 250)
+      cut_ctrl_write(offset, 32'h0000_05B1, 32'h0000_05B1);
+
+    $display("tb_ahb_regs: fabric reset cut into a CTRL write of a new value");
+    for (int offset = -1740; offset <= 8000; offset += 250)
+      cut_ctrl_write(offset, 32'h0000_05B1, 32'h0000_0271);
+
+    $display("tb_ahb_regs: fabric reset cut into SNAPSHOT, CLEAR and both");
+    for (int command = 1; command <= 3; command++) begin
+      for (int offset = -1740; offset <= 8000; offset += 250) begin
+        chunks = 32'd1000 + 32'(offset + 1740) / 250 + 32'(command) * 100;
+        cut_cmd_write(offset, 2'(command));
+      end
+    end
+    check(command_glitches == 0, $sformatf("%0d command output changes between core edges", command_glitches));
+
+    $display("tb_ahb_regs: BIST done and fail with skew, every STATUS read");
+    core_idle = 1'b1;
+    bist_done = 1'b0;
+    bist_fail = 1'b0;
+    repeat (10) @(posedge fabric_clk);
+    for (int phase = 50; phase < 2 * FABRIC_PERIOD; phase += 100) begin
+      // done then fail, fail then done, 400 ps and 1,100 ps apart, and together
+      bist_case(2'b00, 2'b11, phase, 0, 400);
+      bist_case(2'b11, 2'b00, phase, 0, 400);
+      bist_case(2'b00, 2'b11, phase, 400, 0);
+      bist_case(2'b11, 2'b00, phase, 400, 0);
+      bist_case(2'b00, 2'b11, phase, 0, 1100);
+      bist_case(2'b11, 2'b00, phase, 0, 1100);
+      bist_case(2'b00, 2'b11, phase, 1100, 0);
+      bist_case(2'b11, 2'b00, phase, 1100, 0);
+      bist_case(2'b00, 2'b01, phase, 0, 400);
+      bist_case(2'b01, 2'b00, phase, 400, 0);
+      bist_case(2'b00, 2'b11, phase, 600, 600);
+      bist_case(2'b11, 2'b00, phase, 600, 600);
+    end
+    $display("tb_ahb_regs: BIST done held for one to three core cycles before the next run");
+    for (int phase = 50; phase < 2 * FABRIC_PERIOD; phase += 100) begin
+      for (int held = CORE_PERIOD; held <= 3 * CORE_PERIOD; held += CORE_PERIOD) begin
+        // delays as done rise, done fall, fail rise, fail fall
+        bist_short_case(phase, held, 0, 0, 1100, 1100);
+        bist_short_case(phase, held, 1100, 1100, 0, 0);
+        bist_short_case(phase, held, 0, 1100, 1100, 0);
+        bist_short_case(phase, held, 1100, 0, 0, 1100);
+        bist_short_case(phase, held, 0, 400, 400, 0);
+      end
+    end
+    foreach (bist_bad_by_skew[skew])
+      $display("  %0d bad reads with %s", bist_bad_by_skew[skew], skew);
+    check(bist_bad_reads == 0, $sformatf("%0d STATUS reads with a BIST pair that the core never held", bist_bad_reads));
 
     $display("tb_ahb_regs: %0d checks, %0d errors", checks, errors);
     if (errors == 0)
