@@ -152,9 +152,10 @@ core, with the crossbar stripe (44.7 um) between the rows. A fakeram has all
 its pins on its west edge on M4, so the banks are paired: the west bank of
 each pair is placed MY and the east one R0, and both pins face one channel
 of 18.0 um between them. The two banks in the middle of a row abut back to
-back. The offset queues form the same kind of pair at the
-north-east corner of the core, with a 9.73 um channel. Macros are placed in
-R0, MX, MY or R180 only.
+back. The two offset queues are stacked against the east edge of the core,
+from its north edge down, both placed R0, so that their pins face the logic
+to the west across a pin channel of 9.72 um. Macros are placed in R0, MX, MY
+or R180 only.
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +170,8 @@ R0, MX, MY or R180 only.
      - north row, west to east
      - MY, R0, MY, R0
    * - Offset queues 0 and 1
-     - north-east corner
-     - MY, R0
+     - east edge, north to south
+     - R0, R0
 
 The macros' y positions are on the M4 track step (48 nm), so their M4 pins
 sit on tracks, and their x positions on the site grid, but for the east bank
@@ -203,23 +204,19 @@ width for the western slices and 52% to 75% for the eastern ones.
 Layers and M6 stripes
 ~~~~~~~~~~~~~~~~~~~~~
 
-Signals route on M2 to M6. Two horizontal M6 blockage stripes, from 10.5 to
-32.0 um and from 99.0 to 118.8 um above the port edge, run over the full
-width of the slice above the two bank rows. Each is about a sixth of the
-slice's height, over its bank row. Together they cover a third of the
-slice's height, and the crossbar stripe keeps its full M6. The stripes also
-hold the slice's own M6 straps out, so that they are empty in the slice and
-free in its abstract. The top routes its write and staging buses there.
+Signals route on M2 to M6. Two horizontal M6 blockage stripes, from 10.45
+to 32.05 um and from 97.25 to 118.85 um above the port edge, run over the
+full width of the slice. Each is 21.6 um high and centred over a bank row.
+Together they cover 43.2 um of the 129.33 um die, 33.4% of its height and
+675 of its 2,021 horizontal M6 tracks, so the top has at least a third of
+the tracks over each slice. The floorplan check fails a slice whose stripes
+cover less than a third of its height, or more than 34.33%. The crossbar
+stripe keeps its full M6. The stripes also hold the slice's own M6 straps
+out, so that they are empty in the slice and free in its abstract. The top
+routes its write and staging buses there.
 
-The north stripe starts 3.6 um above the offset queue SRAMs' south edge. The
-pins of the west offset SRAM face the channel between the pair, while most
-of the offset queue's logic lies west of it, so some of its read data nets
-cross the SRAM on M6. With the stripe from 97.3 um, three of them were left
-in the stripe by the router (sign-off's routing check on ``route-7``). From
-98.0 um they crossed below it in release 1.1, but the layouts of the release
-1.2 settings left two of them in the stripe after every pass (runs
-``recovery-2`` to ``recovery-6``). With the stripe from 99.0 um they cross
-below it again.
+The offset queues' pins face west, so their read data leaves on M4 and M5
+towards the logic and needs no M6 over an SRAM under the north stripe.
 
 Power grid
 ~~~~~~~~~~
@@ -682,13 +679,10 @@ registers into the pin channels, so the channels' points count as well. A
 group goes into a channel only where no place outside it comes within reach,
 and only into a channel of at least 12 um (the slice's bank channels, the
 top's staging channel). The narrower channels, the slice's offset queue
-channel of 7.7 um and the top's table channels of 6 um, take no group,
-because their pins take nearly every track. The offset queue channel is the
-slice's most crowded place. With a group at its mouth (run ``spares-1``) or
-two inside it (run ``spares-2``), one or two of the offset SRAMs' read data
-nets were left in the north M6 stripe after every routing pass, and
-``route-9`` too needed a second pass there. The floorplan log names the free points that are left beyond reach, and the
-spare check fails if a register lands there.
+channel of 9.7 um and the top's table channels of 6 um, take no group,
+because their pins take nearly every track. The floorplan log names the
+free points that are left beyond reach, and the spare check fails if a
+register lands there.
 
 At the top, the groups next to the AHB ports are placed after the grid and
 before the groups for the reach. You set them in ``flow/dce_top/setup.tcl``.

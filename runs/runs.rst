@@ -410,3 +410,9 @@ Records
      - the cells added after synthesis by stage, kind and hold endpoint
        class, with area and power, their causes and fixes, and release 1.2
        against 1.1
+   * - ``m6_share.rst``
+     - the slice layouts ``m6-1`` to ``m6-4`` on the release 1.2 RTL, and
+       sign-off's ``timing`` and ``routing`` checks of ``m6-3`` and ``m6-4``
+     - a third of the slice's M6 tracks left to the top: the offset queues
+       stacked with their pins facing the logic, and hold repaired with the
+       setup margin

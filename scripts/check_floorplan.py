@@ -408,8 +408,11 @@ def main():
         stripes = [b for b in design["blockages"] if b["layer"] == "M6"]
         covered = sum(b["box"][3] - b["box"][1] for b in stripes)
         full_width = all(b["box"][0] <= x_low + 0.5 and b["box"][2] >= x_high - 0.5 for b in stripes)
-        check("M6 stripes", abs(covered / height - 1 / 3) < 0.03 and full_width and stripes,
-              f"{len(stripes)} stripes over {100 * covered / height:.1f}% of the height, full width: {full_width}")
+        # at least a third of the tracks, and at most one point more
+        share = covered / height
+        check("M6 stripes", 1 / 3 <= share <= 1 / 3 + 0.01 and full_width and stripes,
+              f"{len(stripes)} stripes of {covered:.2f} um over {100 * share:.2f}% of the height "
+              f"(at least 33.33, at most 34.33), full width: {full_width}")
         banks = [c for c in components.values() if c["master"] == "fakeram_256x64"]
         over_banks = all(any(c["location"][1] <= b["box"][1] and b["box"][3] <= c["location"][1] + 42.0 for c in banks)
                          for b in stripes)

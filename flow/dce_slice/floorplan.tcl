@@ -58,18 +58,18 @@ foreach inst $banks index {0 1 2 3 4 5 6 7} {
     -orientation [lindex $bank_orient $column]
 }
 
-# offset queues: a pair at the north-east corner, sharing one pin channel
+# offset queues: stacked against the east edge, pins facing the logic to the west
+# Side by side, the west one's read data crossed it on M6, and the north M6 stripe left
+# those nets too few tracks.
 set queues [macros_of fakeregfile_128x64]
 set queue_width 8.36
 set queue_height 33.6
 set queue_channel 9.72
-set queue_y [snap_down [expr {$core_top - $queue_height}] 0.048]
-set queue_x [list \
-  [snap_down [expr {$core_right - 2 * $queue_width - $queue_channel}] 0.054] \
-  [snap_down [expr {$core_right - $queue_width}] 0.054]]
-foreach inst $queues x $queue_x orient {MY R0} {
-  place_macro -macro_name [$inst getName] -exact \
-    -location [list $x $queue_y] -orientation $orient
+set queue_x [snap_down [expr {$core_right - $queue_width}] 0.054]
+set queue_y [list [snap_down [expr {$core_top - $queue_height}] 0.048]]
+lappend queue_y [snap_down [expr {[lindex $queue_y 0] - $queue_height - 2 * $macro_halo}] 0.048]
+foreach inst $queues y $queue_y {
+  place_macro -macro_name [$inst getName] -exact -location [list $queue_x $y] -orientation R0
 }
 
 # fix the macros and give them a halo
@@ -90,8 +90,8 @@ foreach column {0 2} {
   }
 }
 create_blockage -region [list \
-  [expr {[lindex $queue_x 0] + $queue_width + $macro_halo}] $queue_y \
-  [expr {[lindex $queue_x 1] - $macro_halo}] $core_top] -soft
+  [expr {$queue_x - $macro_halo - $queue_channel}] [lindex $queue_y 1] \
+  [expr {$queue_x - $macro_halo}] $core_top] -soft
 
 # reserve M6 stripes over the bank rows for the top
 foreach stripe $reserved_m6_stripes {

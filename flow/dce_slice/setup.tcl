@@ -31,9 +31,9 @@ set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # M6 left free for the top's buses, {bottom top} in um
-# Each stripe is about a sixth of the height, over a bank row. The north one starts
-# 2.6 um above the offset SRAMs, so that their read data can cross them on M6 below it.
-set reserved_m6_stripes {{10.5 32.0} {99.0 118.8}}
+# Each stripe is 21.6 um, centred over a bank row, so together they take a third of the
+# slice's M6 tracks.
+set reserved_m6_stripes {{10.45 32.05} {97.25 118.85}}
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R

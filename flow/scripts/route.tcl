@@ -81,7 +81,10 @@ if {$route_slew_margin ne ""} {
 repair_timing -setup -setup_margin $setup_margin
 
 # repair hold once, at both corners, on the global routes
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Keep the setup margin here too. Without it the hold buffers on the slice's inputs took
+# their paths' setup slack to zero, and routing then left them up to 7 ps short.
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+  -max_buffer_percent $hold_buffer_percent
 buffer_bare_ports $port_buffer
 detailed_placement
 global_route -start_incremental
