@@ -509,10 +509,12 @@ SRAM figures, so the densities and every drop derived from them are
 estimates.
 
 The slice's hardest place is under its two reserved M6 stripes, which are
-21.5 um high and hold no slice strap. A VDD and VSS pair lies 0.4 um from
+21.6 um high and hold no slice strap. A VDD and VSS pair lies 0.4 um from
 each edge of both stripes, and the M6 pitch of 10.85 um makes the regular
 pattern meet the pair above the second stripe, so the M5 straps span
-23.0 um between feeds there. Over the banks, whose footprint draws
+23.1 um between feeds there. The figures of this section were estimated
+for stripes of 21.5 um (run ``power-2``), and the 0.1 um more adds under 1%
+to each drop across a stripe. Over the banks, whose footprint draws
 12.0 A/mm2, M5 straps of 0.12 um at 5.4 um would drop 16.5 mV across a
 stripe, nearly four times the slice's budget. The SRAMs' own grid therefore
 has M5 straps of 0.504 um at 2.16 um (1.57 mV), where the slice routes few
