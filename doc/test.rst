@@ -107,6 +107,16 @@ the last one the new word. A second sweep holds a failed result for 19 to
 periods after the change. The word reaches Capture-DR on the sixth TCK edge
 after a change, and the bench checks that as well.
 
+These cases were found by reasoning about the crossings and are not
+simulated. A fabric reset within a few cycles of a core reset's release,
+while a request from before that core reset is still open, withdraws the
+request, and its late acknowledge can end a request raised by a write right
+after the fabric reset, so that write may be lost. In that window the held
+word may also change under the core if ``core_clk`` runs slower than about
+half of ``fabric_clk``. The BIST word is read wrong only if it changes three
+times within about 5 ns at the fabric side or 41 ns at the TAP, which only
+a core reset squeezed between a run's end and a new start could do.
+
 Flat timing and target checks
 -----------------------------
 
