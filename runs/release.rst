@@ -931,3 +931,230 @@ Not run or not judged
   control score was 17 of 20 in release 1.1 and 18 of 20 here.
 - The ECO trial (``runs/eco_trial_12.rst``) ran on copies of this release's
   layouts; it is not part of the release.
+
+Release 1.3
+===========
+
+Release 1.3 mends three RTL faults after the freeze and leaves a third of the
+slice's M6 tracks to the top: the decoder reports ``OVERRUN`` for a stream
+whose last codes end past its last bit; an open AHB or TAP handshake keeps its
+request and held word through a fabric reset or TRST; the BIST status crosses
+as one word in both destinations; and the slice's offset queues are stacked at
+its east edge with M6 stripes of 21.6 um (the M6 share record). The changes
+and their reasons are listed in the specification's changes after the freeze.
+
+It was made from a fresh clone of commit a872018, with an empty ``build/``
+folder, on the 15-core, 47 GB machine of the project. The commits after it
+change documents, run records and the sign-off record (``runs/signoff.csv``)
+only.
+
+Commands
+--------
+
+The runs were started in this order (times in UTC on 2026-12-22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Start
+     - End
+     - Result
+   * - ``make signoff THREADS=8 SIGNOFF='signoff run -j 8 --record'``
+     - 12:54
+     - 15:26:05
+     - both levels built; the slice's whole run in SIGNOFF PASS and the
+       top's whole run in SIGNOFF PASS; every own check passed; ``make``
+       ended with status 0
+   * - ``make release-slice THREADS=3``, once the slice's whole run had
+       ended
+     - 14:14
+     - 16:01:32
+     - SIGNOFF PASS, 28 checks passed, lock and record 17 of 17 included
+   * - ``make release-top THREADS=8``, once ``make signoff`` had ended
+     - 15:26
+     - not ended when this record was committed (17:12)
+     - 26 checks passed, lock included, none failed by 17:12; drc, levels, goals and record had not reported
+
+The clone's parent folder had no link to the locked limits while the two
+whole runs ran, so their ``lock`` check reads not applicable ("there is no
+../shared/lock, so nothing was compared"). The link was made before the
+release runs started, and both release runs compared the lock and passed it.
+The release runs ran beside the project's CI run on a clone of the same
+commit, so their times are longer than release 1.2's.
+
+``--record`` wrote the figures of both whole runs to ``runs/signoff.csv``,
+which is committed after the release with them. The release runs compared
+their figures with it.
+
+Layouts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells (synthesis)
+     - ``final.def`` (sha256, first 16)
+     - ``final.gds`` (sha256, first 16)
+   * - slice
+     - 43,724
+     - ``b76d54a47ccbafd0``
+     - ``f2e433dc3c29ce65``
+   * - top
+     - 53,331
+     - ``55585f5ad896c6f2``
+     - ``cc324f16a0ce7a50``
+
+The GDS carries no date, so its plain sha256 is its hash without dates.
+Sign-off's routing check counts no router violation at either level. The
+slice's layout is that of the M6 share record's run ``m6-4``.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - slice, whole (``-j 8 --record``)
+     - SIGNOFF PASS, 26 checks passed; lock not applicable (see above);
+       record written, not compared
+     - 37 minutes
+   * - top, whole (``-j 8 --record``)
+     - SIGNOFF PASS, 28 checks passed, levels and goals included; lock not
+       applicable (see above); record written, not compared
+     - 81 minutes, beside the slice's release run
+   * - slice, release (``--release``, ``-j 3``)
+     - SIGNOFF PASS, 28 checks passed, lock and record 17 of 17 included
+     - 108 minutes, beside the top's whole run and the own checks
+   * - top, release (``--release``, ``-j 8``)
+     - no verdict when this record was committed: 26 checks passed, none failed
+     - more than 105 minutes, beside the slice release run and CI
+
+The top's whole run reads::
+
+  PASS  crossings    10 of 10 items passed, 230 s
+  PASS  rtl          6 of 6 items passed, 433 s
+  PASS  slack        42 of 42 items passed, 1270 s
+  PASS  lvs          7 of 7 items passed, 1435 s
+  PASS  gatesim      24 of 24 items passed, 1615 s
+  PASS  ir           2 of 2 items passed, 2319 s
+  PASS  routing      6 of 6 items passed, 3134 s
+  PASS  mutants      2 of 2 items passed, 3916 s
+  PASS  drc          3 of 3 items passed, 4843 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS dce_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Sign-off counted ``antenna``, ``frozen``, ``rebuilt`` and ``faults`` as not
+applicable in every run, for the same reasons as in release 1.1 (section
+Checks that do not apply of release 1.1).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Slice setup at SS, hold at FF (ps)
+     - +10.1, +6.3
+     - +30.0, +4.4
+   * - Top setup at SS, hold at FF (ps)
+     - +79.9, +9.3
+     - +74.5, +7.4
+   * - Flat timing with four slices, setup at SS and hold at FF (ps)
+     - +56.5, +6.4, both modes
+     - +38.7, +5.3, both modes
+   * - Power over the peak window (mW, estimate)
+     - slice 54.16, engine 262.83
+     - slice 54.32, engine 264.14
+   * - Static IR drop at 1.25 times peak power (``make check-targets``)
+     - 2.23% at every slice instance, 1.86% top alone
+     - 2.04% at every slice instance (slice 2.30 mV, top 9.11 mV at peak),
+       1.63% top alone
+   * - Cell area (um2), slice utilization
+     - slice 8,026.9 at 53.9%, top 10,754
+     - slice 8,043.6 at 54.0%, top 10,873
+   * - Logic cells (synthesis)
+     - 43,697 and 53,065
+     - 43,724 and 53,331
+   * - M6 left to the top over each slice
+     - 41.3 um of 129.33 um, 32.1%
+     - 43.2 um, 33.4%, 675 of 2,021 tracks
+   * - Coverage, lines and branches
+     - slice 99.3%, 98.9%; top 99.0%, 98.9%
+     - slice 99.3%, 98.9%; top 99.0%, 98.8%
+   * - Mutants caught, all and control
+     - slice 26 of 30, 18 of 20; top 27 of 30, 19 of 20
+     - slice 26 of 30, 17 of 20; top 26 of 30, 19 of 20
+   * - SLVT share, channels
+     - 0.7% and 0.1%, 9.912 um
+     - 0.3% and 0.1%, 9.912 um
+   * - DRC on the sampled windows
+     - 0 violations
+     - 0 violations
+
+The top's synthesis count rose by 266 cells with the register block's and
+TAP's three-sample status registers and held words. The slice's setup slack
+rose because hold is now repaired with the setup margin (the M6 share
+record).
+
+The top's mutant score fell to 26 of 30, the bound. Its new survivor 6
+holds ``ctrl_done`` at 1 in the term that withdraws the CTRL request
+(``rtl/top/ahb_regs.sv``), so the request falls one fabric cycle after it
+rises. At the bench's clocks the fabric period is longer than the core's,
+so the core still sees the one-cycle request, and the locked top bench
+cannot tell the two apart. The register block's unit bench was not run
+against this mutant. The other survivors are those of earlier releases.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make flat-timing``
+     - pass: setup +38.7 ps at SS, hold +5.3 ps at FF, both modes
+   * - ``make check-targets``
+     - pass: SLVT 0.3% and 0.1%, slice 54.0% of 206.1 x 128.8 um at 1.60:1,
+       channels 9.912 um, IR at 1.25 times peak power 2.04% at every slice
+       instance and 1.63% at the top, on both rails
+   * - ``make scan-sim``
+     - pass: 16 of 16 slice chains and 89 of 89 top chains, longest 625
+       flip-flops, then after the cold reset a chunk written
+   * - ``make xprop-sim``
+     - pass: 12 of 12 runs of the top RTL from an all-unknown start
+   * - ``make peak-check``
+     - pass: window 1,045 to 1,545 ns, 426 cycles; bank accesses 55.7% of the
+       arbiter's slots, copy steps granted in 72.4% of unit cycles
+   * - ``make added-cells`` on the release build
+     - failed: "1 instances that no rule classifies, such as rebuffer3535
+       (CKINVDCx20_ASAP7_75t_L, first in cts.def)"; no added-cell figures
+       were made for this release
+   * - ``make check-spares`` on the release build, after the release runs
+       of the slice
+     - pass at both levels: groups kept, fixed and in place, inputs tied, the
+       ten ``fabric_dff`` flops clocked from ``fabric_clk``; slice 1,083
+       spare cells in 57 groups (2.19%), furthest register 15.7 um from a
+       group; top 1,986 in 104 groups (3.07%), 16.9 um
+
+Not run or not judged
+---------------------
+
+- DRC ran on sampled windows only: 55 of the slice's 273 and 310 of the
+  top's 1,548 in the sign-off runs. No review draws were made.
+- Power and IR use the specification's SRAM power figures, and the macros
+  have typical-only timing views: those figures are estimates.
+- The whole runs did not compare the locked limits (see Commands); the
+  release runs did.
+- The added-cell count was not made (see Own checks).
+- The ECO trial's patches apply at commit 26cfe57 and were not run on this
+  release.

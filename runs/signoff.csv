@@ -2,31 +2,31 @@ name,figure,value
 dce_slice,bench_output_bytes_per_kcycle,10558
 dce_slice,bench_peak_end_ns,1545
 dce_slice,bench_peak_start_ns,1045
-dce_slice,cell_area_um2,8026.86
+dce_slice,cell_area_um2,8043.57
 dce_slice,core_area_um2,26539
 dce_slice,die_area_um2,26706.1
 dce_slice,excepted_endpoints,0
 dce_slice,exceptions,1
-dce_slice,hold_slack_ns,0.006279
+dce_slice,hold_slack_ns,0.004444
 dce_slice,period_ns,1.176
-dce_slice,power_mw,54.1554
-dce_slice,setup_slack_ns,0.010082
+dce_slice,power_mw,54.3183
+dce_slice,setup_slack_ns,0.030007
 dce_slice,synth_cells,43724
 dce_slice,timed_endpoints,45232
-dce_slice,wire_length_um,447357
+dce_slice,wire_length_um,453551
 dce_top,bench_output_bytes_per_kcycle,10558
 dce_top,bench_peak_end_ns,1545
 dce_top,bench_peak_start_ns,1045
-dce_top,cell_area_um2,10754.2
+dce_top,cell_area_um2,10873
 dce_top,core_area_um2,149990
 dce_top,die_area_um2,151674
-dce_top,excepted_endpoints,8942
+dce_top,excepted_endpoints,8938
 dce_top,exceptions,13
-dce_top,hold_slack_ns,0.009258
+dce_top,hold_slack_ns,0.007416
 dce_top,max_delays_ns,19.176
 dce_top,period_ns,1.176
-dce_top,power_mw,262.829
-dce_top,setup_slack_ns,0.079888
-dce_top,synth_cells,53174
-dce_top,timed_endpoints,68074
-dce_top,wire_length_um,692812
+dce_top,power_mw,264.137
+dce_top,setup_slack_ns,0.07447
+dce_top,synth_cells,53331
+dce_top,timed_endpoints,68116
+dce_top,wire_length_um,685243
