@@ -310,7 +310,9 @@ whatever the order of their writes. A command written in the cycle in which
 its pending run is acknowledged may be carried out once more.
 ``SNAPSHOT`` copies the three counters, which appear in ``CHUNKS``, ``ERRORS``
 and ``BYTES`` when ``CMD_BUSY`` falls. Commands written while the core is in
-reset are carried out after it.
+reset are carried out after it. A ``SNAPSHOT`` cut by a core reset, cold or
+warm, gives each register a value that the core held: the counters before the
+reset, or those after it, which are 0 after a cold reset.
 
 ``CORE_RESET`` is set when the core domain enters reset, cold or warm, and is
 cleared by writing 1. When a set and a clear meet in one cycle, the set wins.

@@ -435,8 +435,11 @@ side sends its configuration again.
 
 Core status crosses to the fabric clock and to ``jtag_tck`` through two-stage
 synchronizers of single bits, each driven by one core flip-flop, and counters
-through a snapshot taken on command. The engine's idle flag therefore reaches
-``STATUS`` one core cycle later than the units go idle. BIST busy, done and
+through a snapshot taken on command. The snapshot registers have no reset and
+load only as the core acknowledges a ``SNAPSHOT``, so a core reset never
+changes them while the fabric side may be copying them. The engine's idle flag
+is registered in front of its synchronizer, so it reaches ``STATUS`` one core
+cycle later than the units go idle. BIST busy, done and
 fail leave the core on one edge and are read as one word. Each destination
 takes the word only when three successive synchronized samples agree, so a
 read never mixes two results, and a change shows three destination cycles
@@ -512,7 +515,9 @@ can no longer be changed in metal.
 
 The core keeps three counters: chunks completed, chunks completed with an
 error, and bytes written. A snapshot command copies them into registers that
-the AHB side reads. A clear command zeroes them. A chunk is counted in the
+the AHB side reads. A clear command zeroes them. The cold reset zeroes the
+counters but not the snapshot registers, which change only as a snapshot loads
+them. A chunk is counted in the
 cycle after its status record is accepted, with the bytes field of its record.
 A warm reset leaves the counters as they are. When a clear and a completion
 meet in one core cycle, the clear wins. A snapshot and a clear in one write
@@ -720,6 +725,14 @@ Changes after the freeze:
        read 0x18 (done without fail) for a failed run (``tb_ahb_regs``, 348
        reads) and Capture-DR a word the core never held (``tb_jtag_tap``,
        236 captures)
+   * - The write engine's snapshot registers (``snap_chunks``,
+       ``snap_errors``, ``snap_bytes``) have no reset and load only with a
+       ``SNAPSHOT``
+     - The cold reset cleared them, and with them the acknowledge, after the
+       fabric side had already synchronized that acknowledge, so the fabric
+       side copied them while they changed and ``CHUNKS`` could read
+       0x00010000 for a count of 0x00010001. The new sweep of ``tb_ahb_regs``
+       failed 153 of 2,406 counter reads
    * - The reset controller's comment on the hold length states when the
        fabric side sees it
      - It said the fabric side always sees a four-cycle hold, which is true

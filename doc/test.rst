@@ -82,6 +82,22 @@ and both together. Each command must run at most once, ``cmd_snapshot`` and
 from the held bits without a register, and ``CHUNKS`` must read 0 or the
 snapshot.
 
+Cold reset in a ``SNAPSHOT``. For this sweep ``tb_ahb_regs`` drives the
+register block's core side from the core's own reset controller and write
+engine (``core_reset_ctrl``, ``write_engine``), whose counters it sets to
+0x00010001, 0x0002FFFF and 0x00038000 plus the offset. It writes ``SNAPSHOT``
+and lowers ``core_por_n`` from 0 to 20 ns after the write starts, in steps
+of 50 ps, for three fabric cycles. The low half of each snapshot word reaches
+the register block 0.1 ns after its core edge and the high half 1.1 ns after,
+inside the bound of one core period on the crossing, and then the other way
+round: 802 cuts in all. ``CHUNKS``, ``ERRORS`` and ``BYTES`` must each read
+the counter before the reset or 0, ``CMD_BUSY`` must fall and ``CORE_RESET``
+must be set. On the RTL before the snapshot registers lost their reset, 153
+of the 2,406 reads gave a value that the core never held. The sweep cuts with
+the cold reset only. A warm reset leaves the counters and the snapshot
+registers, and a command it cuts is taken again after it as with the cold
+reset; that case is not simulated.
+
 BIST pair in ``STATUS``. ``tb_ahb_regs`` changes done and fail as one core
 edge would, with each bit reaching its synchronizer 0 to 1,100 ps later,
 inside the bound of one core period on the crossing. The change starts 50 to

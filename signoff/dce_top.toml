@@ -174,7 +174,7 @@ reason = "command and control words of the fabric domain, without reset and load
 [[crossing]]
 scheme = "qualified"
 from = ["u_write.snap_errors", "u_write.snap_chunks", "u_write.snap_bytes"]
-reason = "counter snapshots held in the core from the command's acknowledge until the next command, and copied by the fabric domain only when the synchronized acknowledge toggles"
+reason = "counter snapshots without reset, loaded only by a SNAPSHOT in the cycle that raises the command's acknowledge; the fabric domain copies them only at the edge where its request and the synchronized acknowledge are both high, at most two fabric cycles after the acknowledge. A core reset leaves them, and a request that it cuts is taken again, loading them anew, only after the reset, which lasts at least two fabric cycles and four core cycles"
 
 [[crossing]]
 scheme = "qualified"

@@ -241,7 +241,9 @@ module ahb_regs (
 
   // counter copies, taken when the snapshot is acknowledged
   // The core holds its snapshot registers from the cycle that raises the
-  // acknowledge until the next request, so they are stable here.
+  // acknowledge until the next request, so they are stable here. They have no
+  // reset, so a core reset that clears the acknowledge after this side has
+  // synchronized it leaves them too.
   logic [31:0] chunks_copy;
   logic [31:0] errors_copy;
   logic [31:0] bytes_copy;

@@ -583,12 +583,14 @@ module write_engine (
     end
   end
 
+  // snapshot registers, without reset
+  // The fabric side copies them at the edge where its request and the
+  // synchronized acknowledge are both high. A core reset clears the
+  // acknowledge here but cannot withdraw one that the fabric side has already
+  // synchronized, so the registers change only as a snapshot loads them. The
+  // first snapshot loads them before the fabric side can copy them.
   always_ff @(posedge clk) begin
-    if (!cold_rst_n) begin
-      snap_chunks <= '0;
-      snap_errors <= '0;
-      snap_bytes <= '0;
-    end else if (snapshot) begin
+    if (snapshot) begin
       snap_chunks <= chunks;
       snap_errors <= errors;
       snap_bytes <= bytes;

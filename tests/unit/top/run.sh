@@ -10,7 +10,7 @@ mkdir -p "$build"
 # bench name and the sources it needs
 declare -A sources=(
   [tb_core_reset]="top/core_reset_ctrl.sv"
-  [tb_ahb_regs]="common/revision_ties.sv top/ahb_regs.sv"
+  [tb_ahb_regs]="common/revision_ties.sv top/ahb_regs.sv top/core_reset_ctrl.sv top/write_engine.sv"
   [tb_stream_in]="top/stream_in.sv"
   [tb_write_engine]="top/core_reset_ctrl.sv top/write_engine.sv"
   [tb_jtag_tap]="top/jtag_tap.sv"

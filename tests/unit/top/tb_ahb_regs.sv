@@ -46,6 +46,26 @@ module tb_ahb_regs;
   logic        cmd_snapshot;
   logic        cmd_clear;
 
+  // core-side inputs of the register block: the bench's own model, or in the
+  // cold reset cases the core's reset controller and write engine
+  logic        engine_mode = 1'b0;
+  logic        regs_core_rst_n;
+  logic        regs_in_reset;
+  logic [31:0] regs_chunks;
+  logic [31:0] regs_errors;
+  logic [31:0] regs_bytes;
+  logic        engine_rst_n;
+  logic        engine_in_reset;
+  logic [31:0] delayed_chunks;
+  logic [31:0] delayed_errors;
+  logic [31:0] delayed_bytes;
+
+  assign regs_core_rst_n = engine_mode ? engine_rst_n : core_rst_n;
+  assign regs_in_reset = engine_mode ? engine_in_reset : core_in_reset;
+  assign regs_chunks = engine_mode ? delayed_chunks : chunks;
+  assign regs_errors = engine_mode ? delayed_errors : errors_count;
+  assign regs_bytes = engine_mode ? delayed_bytes : bytes;
+
   ahb_regs dut (
     .fabric_clk    (fabric_clk),
     .fabric_rst_n  (fabric_rst_n),
@@ -60,20 +80,138 @@ module tb_ahb_regs;
     .ahb_hresp     (hresp),
     .ahb_hrdata    (hrdata),
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .core_in_reset (core_in_reset),
+    .core_rst_n    (regs_core_rst_n),
+    .core_in_reset (regs_in_reset),
     .core_idle     (core_idle),
     .core_bist_done(bist_done),
     .core_bist_fail(bist_fail),
-    .core_chunks   (chunks),
-    .core_errors   (errors_count),
-    .core_bytes    (bytes),
+    .core_chunks   (regs_chunks),
+    .core_errors   (regs_errors),
+    .core_bytes    (regs_bytes),
     .cfg_enable    (cfg_enable),
     .cfg_awcache   (cfg_awcache),
     .cfg_awprot    (cfg_awprot),
     .cmd_snapshot  (cmd_snapshot),
     .cmd_clear     (cmd_clear)
   );
+
+  // the core's own reset controller, counters and snapshot registers
+  // Only the counters of the write engine take part: no record, completion or
+  // AXI response reaches it.
+  logic        engine_por_n = 1'b0;
+  logic        engine_cold_rst_n;
+  logic        engine_axi_rst_n;
+  logic        engine_port_rst_n;
+  logic        engine_axi_quiet;
+  logic [31:0] engine_chunks;
+  logic [31:0] engine_errors;
+  logic [31:0] engine_bytes;
+  logic        engine_header_ready;
+  logic [3:0]  engine_drn_req_valid;
+  logic [1:0]  engine_drn_req_tile;
+  logic [7:0]  engine_drn_req_beats;
+  logic [3:0]  engine_drn_credit;
+  logic        engine_awvalid;
+  logic [47:0] engine_awaddr;
+  logic [7:0]  engine_awlen;
+  logic [2:0]  engine_awsize;
+  logic [1:0]  engine_awburst;
+  logic [3:0]  engine_awcache;
+  logic [2:0]  engine_awprot;
+  logic        engine_wvalid;
+  logic [255:0] engine_wdata;
+  logic [31:0] engine_wstrb;
+  logic        engine_wlast;
+  logic        engine_bready;
+  logic        engine_sts_valid;
+  logic [63:0] engine_sts_data;
+  logic        engine_idle;
+
+  core_reset_ctrl u_core_reset (
+    .clk       (core_clk),
+    .test_mode (1'b0),
+    .por_n     (engine_por_n),
+    .warm_n    (1'b1),
+    .axi_quiet (engine_axi_quiet),
+    .cold_rst_n(engine_cold_rst_n),
+    .rst_n     (engine_rst_n),
+    .axi_rst_n (engine_axi_rst_n),
+    .port_rst_n(engine_port_rst_n),
+    .in_reset  (engine_in_reset)
+  );
+
+  write_engine u_engine (
+    .clk               (core_clk),
+    .rst_n             (engine_rst_n),
+    .axi_rst_n         (engine_axi_rst_n),
+    .cold_rst_n        (engine_cold_rst_n),
+    .cfg_awcache       (cfg_awcache),
+    .cfg_awprot        (cfg_awprot),
+    .cpl_valid         (4'd0),
+    .cpl_tile          ('0),
+    .cpl_err           ('0),
+    .tile_tag          ('0),
+    .tile_addr         ('0),
+    .tile_out_len      ('0),
+    .tile_dec_err      ('0),
+    .drn_req_valid     (engine_drn_req_valid),
+    .drn_req_tile      (engine_drn_req_tile),
+    .drn_req_beats     (engine_drn_req_beats),
+    .drn_credit        (engine_drn_credit),
+    .drn_valid         (4'd0),
+    .drn_data          ('0),
+    .drn_last          (4'd0),
+    .header_error_valid(1'b0),
+    .header_error_ready(engine_header_ready),
+    .header_error_tag  (16'd0),
+    .header_error_code (4'd0),
+    .m_axi_awvalid     (engine_awvalid),
+    .m_axi_awready     (1'b1),
+    .m_axi_awaddr      (engine_awaddr),
+    .m_axi_awlen       (engine_awlen),
+    .m_axi_awsize      (engine_awsize),
+    .m_axi_awburst     (engine_awburst),
+    .m_axi_awcache     (engine_awcache),
+    .m_axi_awprot      (engine_awprot),
+    .m_axi_wvalid      (engine_wvalid),
+    .m_axi_wready      (1'b1),
+    .m_axi_wdata       (engine_wdata),
+    .m_axi_wstrb       (engine_wstrb),
+    .m_axi_wlast       (engine_wlast),
+    .m_axi_bvalid      (1'b0),
+    .m_axi_bready      (engine_bready),
+    .m_axi_bresp       (2'b00),
+    .sts_valid         (engine_sts_valid),
+    .sts_ready         (1'b1),
+    .sts_data          (engine_sts_data),
+    .snapshot          (cmd_snapshot),
+    .clear             (cmd_clear),
+    .snap_chunks       (engine_chunks),
+    .snap_errors       (engine_errors),
+    .snap_bytes        (engine_bytes),
+    .axi_quiet         (engine_axi_quiet),
+    .idle              (engine_idle)
+  );
+
+  // Each half of each snapshot word reaches the register block after its own
+  // delay, within the constraints' bound of one core period: the low halves
+  // 0.1 ns and the high halves 1.1 ns after the core edge, or the other way
+  // round with high_first set.
+  localparam int SHORT_DELAY = 100;
+  localparam int LONG_DELAY = 1100;
+  logic        high_first = 1'b0;
+  logic [95:0] engine_words;
+  logic [95:0] low_first_words;
+  logic [95:0] high_first_words;
+
+  assign engine_words = {engine_bytes, engine_errors, engine_chunks};
+  for (genvar word = 0; word < 3; word++) begin : g_delay
+    assign #(SHORT_DELAY) low_first_words[32 * word +: 16] = engine_words[32 * word +: 16];
+    assign #(LONG_DELAY) low_first_words[32 * word + 16 +: 16] = engine_words[32 * word + 16 +: 16];
+    assign #(LONG_DELAY) high_first_words[32 * word +: 16] = engine_words[32 * word +: 16];
+    assign #(SHORT_DELAY) high_first_words[32 * word + 16 +: 16] = engine_words[32 * word + 16 +: 16];
+  end
+  assign {delayed_bytes, delayed_errors, delayed_chunks} = high_first ? high_first_words : low_first_words;
 
   // core side model: counters and command counts
   int snapshots = 0;
@@ -318,6 +456,64 @@ module tb_ahb_regs;
     check(word == 2'b00, $sformatf("BIST pair reads %b after a short done", word));
   endtask
 
+  // cut a SNAPSHOT with a cold reset of the core
+  // Call on a fabric edge with the core out of reset. The counters are set as
+  // that many records would leave them, the command is written, and core_por_n
+  // falls offset ps after the write starts and is held for three fabric cycles.
+  // CHUNKS, ERRORS and BYTES must each read a value that the core held: the
+  // counters before the reset, or 0, which both a snapshot taken again after
+  // the reset and the counters cleared by it give.
+  int snapshot_cut_cases = 0;
+  int snapshot_cut_torn = 0;
+
+  task automatic snapshot_cut(input int offset);
+    logic [31:0] data;
+    logic [31:0] held [3];
+    logic [31:0] read [3];
+    string names [3];
+    string side;
+    names = '{"CHUNKS", "ERRORS", "BYTES"};
+    held = '{32'h0001_0001, 32'h0002_FFFF, 32'h0003_8000 + 32'(offset)};
+    force u_engine.chunks = held[0];
+    force u_engine.errors = held[1];
+    force u_engine.bytes = held[2];
+    @(posedge core_clk);
+    release u_engine.chunks;
+    release u_engine.errors;
+    release u_engine.bytes;
+    @(posedge fabric_clk);
+    fork
+      begin
+        #(offset);
+        engine_por_n = 1'b0;
+        #(3 * FABRIC_PERIOD);
+        engine_por_n = 1'b1;
+      end
+    join_none
+    ahb_write(8'h08, 3'd2, 32'h1);
+    wait (!engine_por_n);
+    wait (engine_por_n);
+    wait (!engine_in_reset);
+    repeat (4) @(posedge fabric_clk);
+    wait_status_clear(2, $sformatf("SNAPSHOT cut by a cold reset at %0d ps", offset));
+    ahb_read(8'h10, read[0]);
+    ahb_read(8'h14, read[1]);
+    ahb_read(8'h18, read[2]);
+    snapshot_cut_cases++;
+    side = high_first ? "high halves first" : "low halves first";
+    for (int i = 0; i < 3; i++) begin
+      if (read[i] != held[i] && read[i] != 32'd0) begin
+        if (snapshot_cut_torn < 10)
+          $display("  %s reads %h after a SNAPSHOT cut by a cold reset at %0d ps (%s); the core held %h and then 0",
+                   names[i], read[i], offset, side, held[i]);
+        snapshot_cut_torn++;
+      end
+    end
+    ahb_read(8'h0C, data);
+    check(data[0] && data[2:1] == 2'b00, $sformatf("SNAPSHOT cut at %0d ps: STATUS %h, expected CORE_RESET and no busy flag", offset, data));
+    ahb_write(8'h0C, 3'd2, 32'h1);
+  endtask
+
   logic [31:0] data;
   int count_before;
 
@@ -512,6 +708,30 @@ module tb_ahb_regs;
     foreach (bist_bad_by_skew[skew])
       $display("  %0d bad reads with %s", bist_bad_by_skew[skew], skew);
     check(bist_bad_reads == 0, $sformatf("%0d STATUS reads with a BIST pair that the core never held", bist_bad_reads));
+
+    $display("tb_ahb_regs: cold reset of the core cut into SNAPSHOT, snapshot halves 0.1 and 1.1 ns late");
+    // hand the register block's core side to the core's reset controller and
+    // write engine, and bring them out of cold reset
+    bist_done = 1'b0;
+    bist_fail = 1'b0;
+    engine_por_n = 1'b1;
+    @(posedge core_clk);
+    core_rst_n <= #1 1'b0;
+    core_in_reset <= #1 1'b1;
+    engine_mode = 1'b1;
+    wait (!engine_in_reset);
+    repeat (4) @(posedge fabric_clk);
+    wait_status_clear(1, "CTRL after the write engine's cold reset");
+    wait_status_clear(2, "CMD after the write engine's cold reset");
+    ahb_write(8'h0C, 3'd2, 32'h1);
+    for (int offset = 0; offset <= 20000; offset += 50)
+      snapshot_cut(offset);
+    $display("tb_ahb_regs: the same, halves 1.1 and 0.1 ns late");
+    high_first = 1'b1;
+    for (int offset = 0; offset <= 20000; offset += 50)
+      snapshot_cut(offset);
+    check(snapshot_cut_torn == 0, $sformatf("%0d counter reads of %0d SNAPSHOTs cut by a cold reset give a value that the core never held",
+                                            snapshot_cut_torn, snapshot_cut_cases));
 
     $display("tb_ahb_regs: %0d checks, %0d errors", checks, errors);
     if (errors == 0)
