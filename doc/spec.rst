@@ -424,20 +424,25 @@ the acknowledge. A fabric reset clears the pending flags and the registers but
 not an open request, which it withdraws only while the core is in reset, so a
 fabric reset never creates a request or changes a word that the core may be
 taking. The held words have no reset and load only as their request rises.
-The core acts once on each rising request. A core reset clears the core end,
-and a pending channel is delivered after it. The TAP's BIST start is not such
+The core acts once on each rising request. A core reset clears the core end
+of the ``CTRL`` channel, and a pending channel is delivered after it. It keeps
+a ``CMD`` acknowledge that is already high until the synchronized request
+falls, and raises none, so the core acts once on a command that it has
+acknowledged, and a command not yet acknowledged is carried out after the
+reset. The TAP's BIST start is not such
 a channel: a start that reaches the core during a core reset is dropped, and
 you must request it again after the reset. TRST withdraws a start request but
 leaves its fault select, so a start cut by TRST reaches the core whole or not
-at all. A command may be carried out twice when a core reset cuts its
-acknowledge, so every command is idempotent. After a core reset, the fabric
-side sends its configuration again.
+at all. A ``CTRL`` word may be taken twice when a core reset cuts its
+acknowledge, which gives the same configuration. After a core reset, the
+fabric side sends its configuration again.
 
 Core status crosses to the fabric clock and to ``jtag_tck`` through two-stage
 synchronizers of single bits, each driven by one core flip-flop, and counters
 through a snapshot taken on command. The snapshot registers have no reset and
-load only as the core acknowledges a ``SNAPSHOT``, so a core reset never
-changes them while the fabric side may be copying them. The engine's idle flag
+load only as the core raises the acknowledge of a ``SNAPSHOT``, and a core
+reset keeps that acknowledge until the request falls, so nothing changes
+them while the fabric side may be copying them. The engine's idle flag
 is registered in front of its synchronizer, so it reaches ``STATUS`` one core
 cycle later than the units go idle. BIST busy, done and
 fail leave the core on one edge and are read as one word. Each destination
@@ -733,6 +738,16 @@ Changes after the freeze:
        side copied them while they changed and ``CHUNKS`` could read
        0x00010000 for a count of 0x00010001. The new sweep of ``tb_ahb_regs``
        failed 153 of 2,406 counter reads
+   * - A core reset keeps a ``CMD`` acknowledge that is high until the
+       synchronized request falls, and raises none (``cmd_ack`` in
+       ``ahb_regs``)
+     - A warm reset cleared the acknowledge after the fabric side had
+       synchronized it, and when the reset ended the core took the same
+       request again and reloaded the snapshot registers within one core
+       period of the fabric edge that copied them, so ``CHUNKS`` could read
+       0x00010000 for counts of 0x0001FFFF and 0x00020000. The warm-reset
+       sweeps of ``tb_ahb_regs`` failed 135 of 11,082 counter reads with the
+       crossing's delays and 102 of 11,082 with the fabric clock at 5.0 ns
    * - The reset controller's comment on the hold length states when the
        fabric side sees it
      - It said the fabric side always sees a four-cycle hold, which is true

@@ -93,10 +93,27 @@ inside the bound of one core period on the crossing, and then the other way
 round: 802 cuts in all. ``CHUNKS``, ``ERRORS`` and ``BYTES`` must each read
 the counter before the reset or 0, ``CMD_BUSY`` must fall and ``CORE_RESET``
 must be set. On the RTL before the snapshot registers lost their reset, 153
-of the 2,406 reads gave a value that the core never held. The sweep cuts with
-the cold reset only. A warm reset leaves the counters and the snapshot
-registers, and a command it cuts is taken again after it as with the cold
-reset; that case is not simulated.
+of the 2,406 reads gave a value that the core never held.
+
+Warm reset in a ``SNAPSHOT``. With the same core side, ``tb_ahb_regs`` sets
+the counters to 0x0001FFFF, 0x0002FFFF and 0x0003FFF8, writes ``SNAPSHOT``
+and lowers ``core_rst_n`` from 0 to 24 ns after the write starts, in steps of
+13 ps, for the shortest time that the integration notes allow: four core
+cycles and 20 ps at the specified periods. The write engine accepts one
+status record, of an error with 16 bytes, at the edge that first loads the
+snapshot registers, so the counters become 0x00020000, 0x00030000 and
+0x00040008 a cycle later and the warm reset keeps them. The ``CMD`` request
+reaches the core's synchronizer 0.6 ns after its fabric edge and the
+acknowledge the fabric's 1.1 ns after its core edge, and the snapshot halves
+are 0.1 and 1.1 ns late and then the other way round: 3,694 cuts. A second
+run of 3,694 cuts has the request and acknowledge undelayed, the fabric clock
+at 5.0 ns and the reset held two fabric cycles and 20 ps. Each register must
+read its counter before or after the record, ``CMD_BUSY`` must fall,
+``CORE_RESET`` must be set, and every cut must load the snapshot registers.
+The bench also counts the cuts in which the core loads them twice for one
+request; on the mended RTL there are none. On the RTL before a core reset kept
+the ``CMD`` acknowledge, the core took 589 and 570 requests again, and 135
+and 102 of the 11,082 reads of each run gave a value that the core never held.
 
 BIST pair in ``STATUS``. ``tb_ahb_regs`` changes done and fail as one core
 edge would, with each bit reaching its synchronizer 0 to 1,100 ps later,

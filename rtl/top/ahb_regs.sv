@@ -242,8 +242,8 @@ module ahb_regs (
   // counter copies, taken when the snapshot is acknowledged
   // The core holds its snapshot registers from the cycle that raises the
   // acknowledge until the next request, so they are stable here. They have no
-  // reset, so a core reset that clears the acknowledge after this side has
-  // synchronized it leaves them too.
+  // reset, and a core reset keeps the acknowledge until the request falls, so
+  // a core reset leaves them too.
   logic [31:0] chunks_copy;
   logic [31:0] errors_copy;
   logic [31:0] bytes_copy;
@@ -302,8 +302,14 @@ module ahb_regs (
 
   // request channels, core end
   // Each acknowledge follows its synchronized request, so the core acts
-  // once per rising request. A core reset clears the acknowledge, and a
-  // request still high is then taken again.
+  // once per rising request. A core reset clears the CTRL acknowledge, and a
+  // CTRL request still high is then taken again: its word is held on the
+  // fabric side, and the fabric side copies nothing back. A core reset keeps
+  // a CMD acknowledge that is high until the synchronized request falls, and
+  // raises none, so the core acts once on a CMD request that it has
+  // acknowledged and never reloads the snapshot registers that the fabric
+  // side may be copying. A CMD request not yet acknowledged is taken after
+  // the reset.
   logic ctrl_req_sync;
   logic cmd_req_sync;
 
@@ -313,7 +319,7 @@ module ahb_regs (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       ctrl_ack <= 1'b0;
-      cmd_ack <= 1'b0;
+      cmd_ack <= cmd_ack && cmd_req_sync;
       cfg_enable <= 1'b0;
       cfg_awcache <= '0;
       cfg_awprot <= '0;

@@ -585,10 +585,11 @@ module write_engine (
 
   // snapshot registers, without reset
   // The fabric side copies them at the edge where its request and the
-  // synchronized acknowledge are both high. A core reset clears the
-  // acknowledge here but cannot withdraw one that the fabric side has already
-  // synchronized, so the registers change only as a snapshot loads them. The
-  // first snapshot loads them before the fabric side can copy them.
+  // synchronized acknowledge are both high. A snapshot loads them in the
+  // cycle that raises the acknowledge, and a core reset keeps a raised
+  // acknowledge until the request falls, so no snapshot loads them again
+  // while the fabric side may copy them. The first snapshot loads them
+  // before the fabric side can copy them.
   always_ff @(posedge clk) begin
     if (snapshot) begin
       snap_chunks <= chunks;

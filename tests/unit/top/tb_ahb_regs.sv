@@ -6,9 +6,12 @@ module tb_ahb_regs;
   localparam int FABRIC_PERIOD = 2000;
   localparam int CORE_PERIOD = 1176;
 
+  // The fabric clock's half period changes only for the last sweep, which
+  // runs the fabric slower than its specified period.
+  int fabric_half = FABRIC_PERIOD / 2;
   logic fabric_clk = 1'b0;
   logic core_clk = 1'b0;
-  always #(FABRIC_PERIOD / 2) fabric_clk = !fabric_clk;
+  always #(fabric_half) fabric_clk = !fabric_clk;
   always #(CORE_PERIOD / 2) core_clk = !core_clk;
 
   int errors = 0;
@@ -47,7 +50,7 @@ module tb_ahb_regs;
   logic        cmd_clear;
 
   // core-side inputs of the register block: the bench's own model, or in the
-  // cold reset cases the core's reset controller and write engine
+  // core reset cases the core's reset controller and write engine
   logic        engine_mode = 1'b0;
   logic        regs_core_rst_n;
   logic        regs_in_reset;
@@ -99,6 +102,7 @@ module tb_ahb_regs;
   // Only the counters of the write engine take part: no record, completion or
   // AXI response reaches it.
   logic        engine_por_n = 1'b0;
+  logic        engine_warm_n = 1'b1;
   logic        engine_cold_rst_n;
   logic        engine_axi_rst_n;
   logic        engine_port_rst_n;
@@ -131,7 +135,7 @@ module tb_ahb_regs;
     .clk       (core_clk),
     .test_mode (1'b0),
     .por_n     (engine_por_n),
-    .warm_n    (1'b1),
+    .warm_n    (engine_warm_n),
     .axi_quiet (engine_axi_quiet),
     .cold_rst_n(engine_cold_rst_n),
     .rst_n     (engine_rst_n),
@@ -212,6 +216,56 @@ module tb_ahb_regs;
     assign #(SHORT_DELAY) high_first_words[32 * word + 16 +: 16] = engine_words[32 * word + 16 +: 16];
   end
   assign {delayed_bytes, delayed_errors, delayed_chunks} = high_first ? high_first_words : low_first_words;
+
+  // CMD request and acknowledge paths
+  // With channel_delays set, the CMD request reaches the core's synchronizer
+  // 0.6 ns after its fabric edge and the acknowledge reaches the fabric's
+  // synchronizer 1.1 ns after its core edge, both within the constraints'
+  // bound of one core period. The synchronizer inputs are forced to the
+  // delayed copies, again at each change, since a force here takes the value
+  // at the moment it is made.
+  localparam int REQ_DELAY = 600;
+  localparam int ACK_DELAY = 1100;
+  logic channel_delays = 1'b0;
+  logic cmd_req_late;
+  logic cmd_ack_late;
+
+  assign #(REQ_DELAY) cmd_req_late = dut.cmd_req;
+  assign #(ACK_DELAY) cmd_ack_late = dut.cmd_ack;
+
+  always @(cmd_req_late or channel_delays) begin
+    if (channel_delays)
+      force dut.u_cmd_req_sync.d = cmd_req_late;
+    else
+      release dut.u_cmd_req_sync.d;
+  end
+
+  always @(cmd_ack_late or channel_delays) begin
+    if (channel_delays)
+      force dut.u_cmd_ack_sync.d = cmd_ack_late;
+    else
+      release dut.u_cmd_ack_sync.d;
+  end
+
+  // one status record, accepted by the write engine at the edge that loads
+  // the snapshot registers and so counted at the next
+  // It is a record of an error with 16 bytes: CHUNKS and ERRORS count one
+  // and BYTES 16. Armed per case, it comes with the first snapshot load.
+  logic record_armed = 1'b0;
+  int records_counted = 0;
+
+  always @(negedge core_clk) begin
+    if (record_armed && cmd_snapshot) begin
+      record_armed = 1'b0;
+      force u_engine.sts_valid = 1'b1;
+      force u_engine.sts_data = {19'd0, 13'd16, 12'd0, 4'd1, 16'h0A5A};
+      @(posedge core_clk);
+      #1;
+      release u_engine.sts_valid;
+      release u_engine.sts_data;
+      records_counted++;
+    end
+  end
 
   // core side model: counters and command counts
   int snapshots = 0;
@@ -514,6 +568,76 @@ module tb_ahb_regs;
     ahb_write(8'h0C, 3'd2, 32'h1);
   endtask
 
+  // cut a SNAPSHOT with a warm reset of the core
+  // Call on a fabric edge with the core out of reset. The counters are set
+  // below a carry out of bit 15, the record above is armed, the command is
+  // written, and core_rst_n falls offset ps after the write starts and is
+  // held for low_time ps. CHUNKS, ERRORS and BYTES must each read a value
+  // that the core held: the counters before the record, or after it, which a
+  // warm reset keeps. A core that acknowledged the request and then loads
+  // its snapshot registers again for the same request is counted; the check
+  // is on the values read.
+  int warm_cut_cases = 0;
+  int warm_cut_torn = 0;
+  int warm_cut_taken_again = 0;
+
+  task automatic snapshot_warm_cut(input int offset, input int low_time);
+    logic [31:0] data;
+    logic [31:0] held [3];
+    logic [31:0] counted [3];
+    logic [31:0] read [3];
+    string names [3];
+    string side;
+    int loads_before;
+    names = '{"CHUNKS", "ERRORS", "BYTES"};
+    held = '{32'h0001_FFFF, 32'h0002_FFFF, 32'h0003_FFF8};
+    counted = '{32'h0002_0000, 32'h0003_0000, 32'h0004_0008};
+    force u_engine.chunks = held[0];
+    force u_engine.errors = held[1];
+    force u_engine.bytes = held[2];
+    @(posedge core_clk);
+    release u_engine.chunks;
+    release u_engine.errors;
+    release u_engine.bytes;
+    record_armed = 1'b1;
+    loads_before = snapshots;
+    @(posedge fabric_clk);
+    fork
+      begin
+        #(offset);
+        engine_warm_n = 1'b0;
+        #(low_time);
+        engine_warm_n = 1'b1;
+      end
+    join_none
+    ahb_write(8'h08, 3'd2, 32'h1);
+    wait (!engine_warm_n);
+    wait (engine_warm_n);
+    wait (!engine_in_reset);
+    repeat (4) @(posedge fabric_clk);
+    wait_status_clear(2, $sformatf("SNAPSHOT cut by a warm reset at %0d ps", offset));
+    ahb_read(8'h10, read[0]);
+    ahb_read(8'h14, read[1]);
+    ahb_read(8'h18, read[2]);
+    warm_cut_cases++;
+    check(!record_armed, $sformatf("SNAPSHOT cut by a warm reset at %0d ps: the snapshot registers loaded", offset));
+    record_armed = 1'b0;
+    if (snapshots - loads_before > 1)
+      warm_cut_taken_again++;
+    side = high_first ? "high halves first" : "low halves first";
+    for (int i = 0; i < 3; i++) begin
+      if (read[i] != held[i] && read[i] != counted[i]) begin
+        if (warm_cut_torn < 10)
+          $display("  %s reads %h after a SNAPSHOT cut by a warm reset at %0d ps (%s); the core held %h and then %h",
+                   names[i], read[i], offset, side, held[i], counted[i]);
+        warm_cut_torn++;
+      end
+    end
+    ahb_read(8'h0C, data);
+    check(data[0] && data[2:1] == 2'b00, $sformatf("SNAPSHOT cut by a warm reset at %0d ps: STATUS %h, expected CORE_RESET and no busy flag", offset, data));
+    ahb_write(8'h0C, 3'd2, 32'h1);
+  endtask
+
   logic [31:0] data;
   int count_before;
 
@@ -732,6 +856,41 @@ module tb_ahb_regs;
       snapshot_cut(offset);
     check(snapshot_cut_torn == 0, $sformatf("%0d counter reads of %0d SNAPSHOTs cut by a cold reset give a value that the core never held",
                                             snapshot_cut_torn, snapshot_cut_cases));
+
+    // warm resets of the shortest length that the integration notes allow:
+    // four core cycles and two fabric cycles, here four core cycles and 20 ps
+    $display("tb_ahb_regs: warm reset of the core cut into SNAPSHOT, request 0.6 ns and acknowledge 1.1 ns late, halves 0.1 and 1.1 ns late");
+    channel_delays = 1'b1;
+    high_first = 1'b0;
+    for (int offset = 0; offset <= 24000; offset += 13)
+      snapshot_warm_cut(offset, 4 * CORE_PERIOD + 20);
+    $display("tb_ahb_regs: the same, halves 1.1 and 0.1 ns late");
+    high_first = 1'b1;
+    for (int offset = 0; offset <= 24000; offset += 13)
+      snapshot_warm_cut(offset, 4 * CORE_PERIOD + 20);
+    $display("  %0d cuts, %0d records counted, %0d requests taken again after the reset", warm_cut_cases, records_counted, warm_cut_taken_again);
+    check(warm_cut_torn == 0, $sformatf("%0d counter reads of %0d SNAPSHOTs cut by a warm reset give a value that the core never held",
+                                        warm_cut_torn, warm_cut_cases));
+
+    // The clocks may run slower than their periods. With the request and
+    // acknowledge undelayed, the fabric clock at 5.0 ns reaches the same cut.
+    $display("tb_ahb_regs: warm reset cut into SNAPSHOT, fabric_clk at 5.0 ns, request and acknowledge undelayed");
+    channel_delays = 1'b0;
+    warm_cut_torn = 0;
+    warm_cut_cases = 0;
+    records_counted = 0;
+    warm_cut_taken_again = 0;
+    @(posedge fabric_clk);
+    fabric_half = 2500;
+    @(posedge fabric_clk);
+    for (int side = 0; side < 2; side++) begin
+      high_first = side == 1;
+      for (int offset = 0; offset <= 24000; offset += 13)
+        snapshot_warm_cut(offset, 2 * 5000 + 20);
+    end
+    $display("  %0d cuts, %0d records counted, %0d requests taken again after the reset", warm_cut_cases, records_counted, warm_cut_taken_again);
+    check(warm_cut_torn == 0, $sformatf("%0d counter reads of %0d SNAPSHOTs cut by a warm reset at fabric_clk 5.0 ns give a value that the core never held",
+                                        warm_cut_torn, warm_cut_cases));
 
     $display("tb_ahb_regs: %0d checks, %0d errors", checks, errors);
     if (errors == 0)
