@@ -380,9 +380,9 @@ Records
        in the working build folder
    * - ``release.rst``
      - ``make signoff`` and ``make release`` from clean checkouts of
-       82f77f0 (1.0), a013e03 (1.1), 26cfe57 (1.2), a872018 (1.3) and
-       6a76e3b (1.4), and the runs between them
-     - releases 1.0 to 1.4: both levels built from the RTL and signed
+       82f77f0 (1.0), a013e03 (1.1), 26cfe57 (1.2), a872018 (1.3),
+       6a76e3b (1.4) and cefba3d (1.5), and the runs between them
+     - releases 1.0 to 1.5: both levels built from the RTL and signed
        off, the release runs, the own checks and the hand-off
    * - ``eco_trial.rst``
      - ``make eco-trial`` on the release 1.1 candidate build

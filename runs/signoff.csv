@@ -17,16 +17,16 @@ dce_slice,wire_length_um,453551
 dce_top,bench_output_bytes_per_kcycle,10558
 dce_top,bench_peak_end_ns,1545
 dce_top,bench_peak_start_ns,1045
-dce_top,cell_area_um2,10787.5
+dce_top,cell_area_um2,10813.7
 dce_top,core_area_um2,149990
 dce_top,die_area_um2,151674
 dce_top,excepted_endpoints,8938
 dce_top,exceptions,13
-dce_top,hold_slack_ns,0.005499
+dce_top,hold_slack_ns,0.008075
 dce_top,max_delays_ns,19.176
 dce_top,period_ns,1.176
-dce_top,power_mw,263.891
-dce_top,setup_slack_ns,0.066782
-dce_top,synth_cells,53339
+dce_top,power_mw,263.784
+dce_top,setup_slack_ns,0.095337
+dce_top,synth_cells,53190
 dce_top,timed_endpoints,68116
-dce_top,wire_length_um,678869
+dce_top,wire_length_um,688119
