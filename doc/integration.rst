@@ -336,7 +336,10 @@ Fabric and TAP resets
 
 Release ``fabric_rst_n`` synchronously to ``fabric_clk``, as for any AHB
 slave. A fabric reset alone returns the registers to their reset values
-while the core keeps its configuration and counters.
+while the core keeps its configuration and counters. A core reset clears the
+configuration, and the register block sends it again. If ``fabric_rst_n`` is
+also low while ``STATUS.CORE_IN_RESET`` would read 1, nothing is sent, and
+the engine stays disabled until you write ``CTRL.ENABLE``, as after power-up.
 
 ``jtag_trst_n`` may be asserted at any time, and resets the TAP
 asynchronously. Release it with ``jtag_tms`` high: the TAP then stays in

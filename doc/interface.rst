@@ -297,11 +297,13 @@ Registers
 Bits not listed read 0, and writes to them are ignored.
 
 ``CTRL`` is sent to the core after each write, and again after each core
-reset. ``CFG_BUSY`` is 1 from the write until the core has taken the value.
-Several writes while it is busy are merged, and the core takes the last value.
-``AWCACHE`` and ``AWPROT`` may change only while ``ENABLE`` is 0 and ``IDLE``
-is 1. Clearing ``ENABLE`` stops ``s_axis_tready`` at the next packet boundary,
-and chunks already accepted complete.
+reset. A core reset clears the core's configuration, so the engine stays
+disabled until the core has taken the value sent after it. ``CFG_BUSY`` is 1
+from the write until the core has taken the value. Several writes while it
+is busy are merged, and the core takes the last value. ``AWCACHE`` and
+``AWPROT`` may change only while ``ENABLE`` is 0 and ``IDLE`` is 1. Clearing
+``ENABLE`` stops ``s_axis_tready`` at the next packet boundary, and chunks
+already accepted complete.
 
 ``CMD`` bits are held pending until the core has acted on them, shown by
 ``CMD_BUSY``. A command written again while it is pending is carried out once.
@@ -323,7 +325,10 @@ empty, no chunk is in flight and no write is outstanding. A status record
 waiting for ``sts_ready`` counts as a chunk in flight.
 
 A fabric reset returns every register to its reset value and clears every
-pending flag. The core keeps its configuration and counters. A request that
+pending flag. The core keeps its configuration and counters. A fabric reset
+while ``CORE_IN_RESET`` is 1 also clears the ``CTRL`` value due after the
+core reset, so nothing is sent, ``CTRL`` reads 0 and the engine stays
+disabled until ``ENABLE`` is written, as after power-up. A request that
 is open at the reset still completes, so a ``SNAPSHOT`` open then can fill
 ``CHUNKS``, ``ERRORS`` and ``BYTES`` after it.
 

@@ -435,7 +435,11 @@ you must request it again after the reset. TRST withdraws a start request but
 leaves its fault select, so a start cut by TRST reaches the core whole or not
 at all. A ``CTRL`` word may be taken twice when a core reset cuts its
 acknowledge, which gives the same configuration. After a core reset, the
-fabric side sends its configuration again.
+fabric side sends its configuration again. A core reset clears the core's
+configuration, so the engine stays disabled until it takes that value. A
+fabric reset while the fabric side sees the core in reset clears the resend
+with the other pending flags, and the engine then stays disabled until
+``CTRL`` is written.
 
 Core status crosses to the fabric clock and to ``jtag_tck`` through two-stage
 synchronizers of single bits, each driven by one core flip-flop, and counters

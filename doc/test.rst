@@ -150,6 +150,70 @@ half of ``fabric_clk``. The BIST word is read wrong only if it changes three
 times within about 5 ns at the fabric side or 41 ns at the TAP, which only
 a core reset squeezed between a run's end and a new start could do.
 
+Reset bench
+-----------
+
+``make reset-bench`` builds ``reset_tb`` (``tests/ports``) in Verilator under
+``build/ports/`` and runs it from four random starts (seeds 1 to 4). The
+bench drives ``dce_top`` through its ports alone, at the clocks and port
+timing of the sign-off bench, with the first five chunks of the
+``sustained`` case. Its write slave is always ready and answers ``OKAY``, and
+``sts_ready`` is held high. Each phase presents the next chunk once a reset
+has acted and keeps it presented. Every status record must equal the
+case's record for its tag, once per chunk and after the chunk's last beat.
+The sign-off bench enables the engine right after power-up, and after each
+of its core resets the same configuration is sent again, so it cannot show
+whether a core reset clears the core's configuration. This bench can.
+
+.. list-table:: Reset bench phases
+   :header-rows: 1
+
+   * - Phase
+     - Resets
+     - Must hold
+   * - 1
+     - The power-up order of the integration notes, from the random start
+     - No beat is taken in the 2,000 core cycles after the last release, and
+       ``CTRL`` reads 0. After ``ENABLE`` is written, the chunk is taken whole
+       and its record arrives within 20,000 core cycles
+   * - 2
+     - The same order again, with ``ENABLE`` set and the engine idle
+     - As in phase 1
+   * - 3
+     - ``core_rst_n`` low for 50 core cycles inside a fabric reset, which is
+       released 200 core cycles after it
+     - As in phase 1
+   * - 4
+     - ``core_rst_n`` low with ``ENABLE`` set, then ``CTRL`` written with
+       ``ENABLE`` at 0 once ``CORE_IN_RESET`` reads 1
+     - No beat is taken in the 2,000 core cycles after the release. After
+       ``ENABLE`` is written, the chunk finishes as in phase 1
+   * - 5
+     - ``core_por_n`` alone, with ``ENABLE`` set
+     - The chunk is taken and finishes without a ``CTRL`` write.
+       ``CORE_RESET`` then reads 1 and ``CTRL`` still reads 1
+
+The bench fails on a copy of the RTL in which a core reset leaves the core's
+``ENABLE`` as it was (``RTL_DIR`` pointing to it). Phases 2, 3 and 4 fail at
+every seed, each on a beat taken 5 or 6 core cycles after a reset's
+release, and phase 1 fails at seeds 3 and 4, whose random start set
+``ENABLE``. Phase 5 passes on that copy, as it must. Each other check of the
+bench was seen to fail once on a bad input: a case file with a wrong tag, a missing or cut
+case file, a watchdog set too short, an RTL copy that answers ``ERROR`` on
+AHB or does not compile, and copies of the bench that send a chunk twice or
+miss its last beat, or that expect the wrong register values or bounds. The
+count of phase verdicts was not seen to fail, because every phase always
+reaches its verdict.
+
+The bench checks ``ENABLE`` alone. Whether a core reset clears ``AWCACHE``
+and ``AWPROT`` cannot be seen at the ports, because no burst starts before
+the core takes a ``CTRL`` value, and each value sent carries all three
+fields. This follows from the design and was not simulated. The bench does
+not check write addresses, write data or the AXI rules. The record that
+follows the write response is its only sign that a chunk was written. It
+does not place a reset inside the five cycles in which a reset takes effect,
+and it runs two-state at one core period.
+
 Flat timing and target checks
 -----------------------------
 
@@ -272,7 +336,8 @@ own order:
      - Steps, in order
      - Cores
    * - Model and units
-     - ``model-selftest``, ``unit-benches``
+     - ``model-selftest``, ``unit-benches``, ``reset-bench``,
+       ``spare-check-cases``, ``added-cells-cases``
      - 1, and 4 while a bench is built
    * - Slice bench
      - ``slice-bench``: sign-off's lock, design, bench, coverage and

@@ -23,7 +23,7 @@ top_early_cores=$(share 2)
 echo "ci: $CI_CORES cores, top bench -j $top_bench_cores, slice bench -j $slice_bench_cores," \
   "slice early -j $slice_early_cores, top early -j $top_early_cores, logs in $LOGS"
 
-STEPS=(model-selftest unit-benches spare-check-cases added-cells-cases slice-bench top-bench slice-synth slice-place slice-equiv
+STEPS=(model-selftest unit-benches reset-bench spare-check-cases added-cells-cases slice-bench top-bench slice-synth slice-place slice-equiv
   slice-floorplan-check slice-early top-synth top-early)
 BENCH_CHECKS=lock,design,bench,coverage,mutants
 
@@ -64,6 +64,7 @@ not_run() {
 model_and_units() {
   step model-selftest make -s model-test
   step unit-benches make -s unit
+  step reset-bench make -s reset-bench
   step spare-check-cases make -s check-spares-selftest
   step added-cells-cases make -s added-cells-test
 }

@@ -55,3 +55,8 @@ unit:
 	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD)/unit tests/unit/decoder/run.sh
 	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD)/unit tests/unit/slice/run.sh
 	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD)/unit tests/unit/top/run.sh
+
+# resets applied to dce_top through its ports, from several random starts
+.PHONY: reset-bench
+reset-bench:
+	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(BUILD)/ports tests/ports/run.sh

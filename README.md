@@ -52,7 +52,10 @@ registers have no reset, so a cold reset never changes them while the fabric
 side may copy them; and (1.5) a core reset keeps a raised `CMD` acknowledge
 until the request falls, so the core never takes a command again that it has
 acknowledged and no warm reset reloads the snapshot registers while the
-fabric side copies them. Each has unit-bench cases ([doc/test.rst](doc/test.rst)). The slice leaves 43.2
+fabric side copies them. Each has unit-bench cases ([doc/test.rst](doc/test.rst)).
+The reset bench (`make reset-bench`, in CI) applies five reset sequences at
+the top's ports and checks that a core reset leaves the engine disabled until
+the core takes a configuration. The slice leaves 43.2
 um of M6 over its 129.33 um die to the top (675 of 2,021 tracks, 33.4%), with
 its offset queues stacked at the east edge, and the floorplan check holds
 that share ([runs/m6_share.rst](runs/m6_share.rst)). Both levels keep what a
@@ -104,6 +107,7 @@ step.
 | `bash .ci/run` | The test command: everything CI runs (`make ci`), side by side, in about 17 minutes |
 | `make sim` | Every bench run on the RTL, with Verilator |
 | `make unit` | The unit benches of the decoder, the slice and the top's units |
+| `make reset-bench` | Resets applied to the top through its ports: the engine must stay disabled after a core reset until it takes a configuration ([doc/test.rst](doc/test.rst)) |
 | `make model-test` | The reference model's self-test |
 | `make cases` | Regenerate the bench's cases from the reference model |
 | `make synth` | Synthesize both levels |
