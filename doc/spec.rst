@@ -163,9 +163,9 @@ whatever its header says.
 - ``out_len`` is 0 or above 4096;
 - ``2 * match_count + lit_count`` exceeds ``out_len``;
 - the packet length in beats is not ``18 + lit_beats + tok_beats + off_beats``;
-- the token stream ends after ``tok_count`` tokens with a different number of
-  matches than ``match_count``, or with runs that do not add up to
-  ``lit_count``;
+- the tokens decoded so far hold more matches than ``match_count`` or runs
+  that add up to more than ``lit_count``, or the token stream ends after
+  ``tok_count`` tokens with fewer;
 - a coded stream has 128 or more bits left after its last symbol;
 - the offset stream has 10 or more items left after the last match;
 - the output ends with literals left in the packed stream, or the trailing

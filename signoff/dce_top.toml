@@ -174,7 +174,7 @@ reason = "command and control words of the fabric domain, without reset and load
 [[crossing]]
 scheme = "qualified"
 from = ["u_write.snap_errors", "u_write.snap_chunks", "u_write.snap_bytes"]
-reason = "counter snapshots without reset, loaded only by a SNAPSHOT in the cycle that raises the command's acknowledge; the fabric domain copies them only at the edge where its request and the synchronized acknowledge are both high, at most two fabric cycles after the acknowledge. A core reset leaves them, and it keeps an acknowledge that is high until the request falls and raises none, so the core loads them once per request and never while the fabric domain may copy them; a request that a reset cuts before its acknowledge rises is taken after the reset"
+reason = "counter snapshots without reset, loaded only by a SNAPSHOT in the cycle that raises the command's acknowledge; the fabric domain copies them only at the edge where its request and the synchronized acknowledge are both high, two to three fabric cycles after the acknowledge rises. A core reset leaves them, and it keeps an acknowledge that is high until the request falls and raises none, so the core loads them once per request and never while the fabric domain may copy them; a request that a reset cuts before its acknowledge rises is taken after the reset"
 
 [[crossing]]
 scheme = "qualified"
